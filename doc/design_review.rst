@@ -1,0 +1,210 @@
+==========================
+Bauchite-BPP design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show with a failing case.
+Every fault was fixed in the plan, and no requirement was eased. The
+specification describes the design as fixed.
+
+The tables give the failing case, its severity, the fix, and the testbench run
+or flow step that covers it. Testbench runs are named by their ``test=``
+argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - One burst on an idle block. After block Y6 the input valid falls, and
+       delay lines clocked by input valid freeze with Y6 inside. No diagonal
+       sum, timing result or taps follow.
+     - high
+     - The delay lines are clocked while any block is in flight, and the last
+       block of each pass is pushed out with bubbles.
+     - test=idle, with the timing result and all 256 tap words checked
+       against the model
+   * - DR-02
+     - With ``tap_ready`` registered at the pin, ready = 1, 0, 1, 1 loses one
+       word and sends the next twice. On AHB, ``hreadyout`` in the first data
+       phase cannot depend on a registered ``hsel``, so ERROR cannot be given
+       in time.
+     - high
+     - ``tap_ready``, ``hsel``, ``htrans`` and ``hready`` reach the registers
+       they control in the same cycle. The outputs stay registered.
+     - test=taps with random ``tap_ready``, test=ahb with back-to-back
+       transfers, wait states and ERROR responses under a protocol monitor
+   * - DR-03
+     - The equalizer has only the core clock and cannot tell which core edge
+       is a quarter edge, so it either mixes bits or takes each word four
+       times.
+     - high
+     - The block forwards the quarter clock as ``tap_clk``, and the tap port
+       is timed against it at the pin.
+     - sign-off timing of the tap port in func at both corners, crossing
+       report
+   * - DR-04
+     - The table macros have no write mask. Writing the two halves of a word
+       separately keeps only the last one. At B = 1 the second bin of a tap
+       word would overwrite the first.
+     - medium
+     - The loader holds the low half and writes the whole word with the high
+       half, in the order the interface guide states. At B = 1 the tap buffer
+       holds the even bin in a register.
+     - test=ahb, which loads and reads back both tables, and test=idle, whose
+       results depend on every table word
+   * - DR-05
+     - The host clears enable just after a capture and writes the preamble
+       table while the correlator still reads it every cycle. A read or the
+       write is lost after an OKAY response.
+     - high
+     - Clearing enable stops new captures only. Table accesses are accepted
+       only while disabled and idle, and get ERROR otherwise.
+     - test=disable
+   * - DR-06
+     - The first tap words leave before the peak search of the same burst has
+       ended, and a long ``tap_ready`` stall lets the next burst's result
+       change ``tap_timing`` within a burst.
+     - medium
+     - A timing hand-off register with a full and a free state. The tap port
+       starts only when it is full and frees it after word 255, and the next
+       peak search waits while it is full.
+     - test=taps, with a stall of 5,000 cycles in mid-burst and
+       ``tap_timing`` checked constant and against the model
+   * - DR-07
+     - A window that falls at beat 100 leaves its bank marked busy for ever.
+       Two short bursts lock both banks, and every later burst is dropped
+       until reset.
+     - high
+     - Each bank is free, filling or full, and a short burst returns it to
+       free.
+     - test=short, with two short bursts followed by a full one and the drop
+       counts checked
+   * - DR-08
+     - ``burst_window`` rises 40 cycles before reset ends. The strobe's
+       registers reset to 0, so capture sees a rise just after release and
+       takes payload as preamble.
+     - medium
+     - The strobe's previous-value register resets to 1 and is held at 1
+       while disabled, so capture arms only on a rise it has seen.
+     - test=window, with reset release and enable at several points inside a
+       window
+   * - DR-09
+     - In shift, ``test_mode`` holds the clock gates' test enable at 1, and
+       the timer passes no edge through them. The flow leaves the registers
+       behind every gate untimed and repairs no hold there.
+     - medium
+     - The flow reads one set of constraints with ``test_mode`` and
+       ``scan_en`` left free and the divided clocks defined. Only the sign-off
+       modes apply the case analysis.
+     - sign-off timing, shift-mode hold at both corners
+   * - DR-10
+     - The north row has 175.6 um of macros and 7 pin channels. At 14 um per
+       channel it needs 273.6 um of a 252 um core.
+     - high
+     - Channel widths are derived from each channel's pin count, about 9 to
+       13 um, under a hard placement blockage. The floorplan script fails a
+       row that does not fit, and the fallback is to stack the two-port
+       macros two high.
+     - floorplan row check, including its failure on a core made too narrow
+   * - DR-11
+     - With the channels blocked, 66% utilization means about 67% density in
+       the placeable band at synthesis and 70 to 74% after taps, clock tree
+       and hold cells, where placement can lose timing or fail to route.
+     - medium
+     - The floorplan script reports the placeable density. The die grows in
+       small recorded steps only where placement or global routing shows that
+       the band cannot close.
+     - placeable density in runs/, and the global-route overflow of every
+       placement run
+   * - DR-12
+     - A clock offset that covers the macros' 50 ps hold at the fast corner
+       grows to 45 to 55 ps at the slow corner, leaving 5 to 15 ps of the
+       60 ps skew limit at the crossing macros.
+     - high
+     - No offset. The last register in front of each macro is clocked from the
+       macro's own leaf, and one delay cell per input is budgeted.
+     - sign-off timing, hold at the fast corner at every macro input, and the
+       crossing-pair skew in the crossing report
+   * - DR-13
+     - The IR analysis adds ``macro_mw`` to each macro's own power, which is
+       already about 3.6 mW for a free-running fakeram. Adding 3 and 4 mW on
+       top counts about 218 mW for the macros instead of 95 mW.
+     - medium
+     - ``macro_mw`` is set per macro type to the specification's figure less
+       the macro's own power in the workload, never below zero, and the
+       specification shows the resulting sum.
+     - IR run, with each macro's total power listed beside its figure
+
+Second review
+=============
+
+The fixed plan was reviewed again by reading it. Each case below changed the
+architecture and is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - One preamble pair used for every block makes the accumulated 2x2
+       estimate singular in every bin, so no tap can be formed.
+     - high
+     - The preamble repeats every 512 samples on X, and on Y with its sign
+       inverted in the second half. The references carry the overlap sign
+       (-1)^(jk), and block 3, which straddles the change, is left out.
+     - test=idle and test=singular, and the model's identity check
+   * - R2-2
+     - After a dropped burst the equalizer pairs taps with the wrong burst,
+       because nothing names the burst they belong to.
+     - high
+     - ``rx_burst_id`` is taken in the first cycle of the window and returned
+       as ``timing_burst_id`` and ``tap_burst_id``.
+     - test=ids
+   * - R2-3
+     - While the block is in reset the equalizer can take a stale tap word,
+       and the forwarded clock can run at the core rate while the phase
+       counter is held.
+     - high
+     - ``tap_clk`` has its own gate, whose enable is cleared asynchronously
+       as soon as the core reset asserts. It opens only after quarter edges
+       have cleared ``tap_valid``.
+     - test=resets and test=reset_min
+   * - R2-4
+     - A reset of one side of the bridge flips its toggle, which the other
+       side can take for a request or an acknowledge.
+     - high
+     - The toggles cross through 4-stage synchronizers and the reset
+       indications through 2-stage ones, so each side learns of the other's
+       reset first and follows its toggle meanwhile.
+     - test=reset_min and the bridge unit bench
+   * - R2-5
+     - Idle is reported while a finished estimate still waits for the
+       inverter, so a table write is accepted under a burst in flight.
+     - medium
+     - Idle requires every bank, the estimate store, the tap buffer and the
+       hand-off register free and every pipeline empty. Table accesses use
+       that definition.
+     - test=disable
+   * - R2-6
+     - The estimate store cannot supply the inverter with the two bin pairs it
+       needs per step, because with the mapping p mod 2 both lie in one set.
+     - high
+     - Pair p goes to set p[0] xor p[7], and each set has its own read
+       address.
+     - test=idle, all 256 tap words against the model, and the inverter's
+       throughput in test=workload

@@ -1,0 +1,988 @@
+==========================
+Bauchite-BPP specification
+==========================
+
+Bauchite-BPP is the burst preamble processor of a coherent PON upstream line
+terminal. The line-terminal chip has eight upstream ports, and each has its
+own copy of the block. For every upstream burst the block takes the preamble
+from the front end, transforms it, finds the burst timing, estimates the 2x2
+polarization channel of every frequency bin, and sends the inverted channel,
+rotated by a dispersion phasor, to the payload equalizer as taps. A host loads
+the reference tables and reads status over an AHB-Lite slave.
+
+The block is one flat level, ``bpp``, in ASAP7 at 1.35 GHz at the slow corner
+(SS, 0.63 V, 100 C). It holds about 80,000 placed cells (estimate) and 27 SRAM
+macros. Its ports, registers and table formats are given in the Bauchite-BPP
+interface guide. This document gives the function, the arithmetic, the
+schedule and the physical plan. You need both to write a model of the block.
+
+The sizing parameter ``BIN_LANES`` (B) in ``bpp_pkg`` sets the number of
+frequency bins handled per cycle. The block is built and signed off with
+B = 2. The requirement accepts B = 1, which doubles every cycle count below.
+
+Units
+=====
+
+The units are listed in data-flow order, which is also their west-to-east
+order in the floorplan. Each is one module, ``bpp_<unit>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``capture``
+     - core
+     - Pin registers for the sample bus and strobe, bank claim and beat count
+   * - ``sample_store``
+     - core
+     - Two banks of four single-port macros, one preamble per bank
+   * - ``fft``
+     - core
+     - Shared streaming 512-point FFT and IFFT, B bins per cycle
+   * - ``spectra_store``
+     - core
+     - X and Y spectra of the current block pair, and the diagonal sums
+   * - ``correlator``
+     - core, half
+     - Reference products and accumulation of the channel estimate
+   * - ``estimate_store``
+     - core write, half read
+     - Per-bin 2x2 channel estimate
+   * - ``peak``
+     - core
+     - Magnitude and running maximum of the IFFT output, timing result
+   * - ``inverter``
+     - half
+     - B lanes of 2x2 inversion times the dispersion phasor
+   * - ``tap_buffer``
+     - half
+     - 256 tap words of one burst
+   * - ``tap_port``
+     - quarter
+     - Sends the tap words under ``tap_ready``
+   * - ``ahb``, ``bridge``
+     - hclk, core
+     - AHB-Lite slave and its crossing into the core domain
+   * - ``control``
+     - core
+     - Burst schedule, interlocks, registers, table loader and counters
+   * - ``clocks``, ``resets``
+     - core, hclk
+     - Phase counter and clock gates, reset synchronizers
+
+Every macro, clock gate and synchronizer is instantiated through one of four
+wrappers: ``bpp_sram_sp_256x64``, ``bpp_sram_tp_128x64``, ``bpp_clock_gate``
+and ``bpp_sync``. No other RTL file names a cell or a macro.
+
+Operation
+=========
+
+Capture
+-------
+
+A burst starts on a rise of ``burst_window`` that capture has seen itself.
+The strobe's previous-value register resets to 1 and is held at 1 while
+CTRL.enable is 0, so a window that is already high at reset release or at
+enable is never taken. Clearing CTRL.enable stops capture from taking new
+bursts. A bank that is already filling goes on filling.
+
+On a rise, capture claims a free sample bank (bank 0 if both are free) and
+records ``rx_burst_id`` from the same cycle. While the bank is filling,
+every cycle in which the registered ``burst_window`` and ``rx_valid`` are both
+high is a beat, the rise cycle included. Beat n is written to address n of
+the bank. After 256 beats the bank is full and holds 2,048 samples of each
+polarization. Capture then ignores the bus until the window falls and rises
+again.
+
+A burst is dropped and counted in DROPS in two cases:
+
+* No bank is free at the rise. The bank states do not change.
+* The window falls before the 256th beat. The bank returns to free.
+
+The burst id travels with the burst to the timing port and the tap port, so
+that the equalizer can pair taps with the right burst after a dropped one
+(design review, case R2-2).
+
+Forward transform
+-----------------
+
+A forward pass starts on a full bank (the older one if both are full) and a
+free estimate store. The engine reads seven 512-sample blocks per
+polarization with 50% overlap and transforms them in the order X0 Y0 X1 Y1
+... X6 Y6. Block j covers samples 256j to 256j+511. Each block enters the
+engine in 256 consecutive cycles. The engine's delay lines are clocked while
+any block is in flight, not while input is valid, so the last block of a pass
+is pushed out with bubbles. The bank is freed once block Y6 has been read.
+
+Spectrum Xj is written to the X store while block Xj leaves the engine, and Yj
+to the Y store while block Yj leaves it.
+
+Correlation and channel estimate
+--------------------------------
+
+While Yj is being stored, the correlator reads Xj and Yj of the same bins a
+fixed number of cycles behind the Y write (fewer than 256), reads the
+preamble table, and adds the four reference products of every bin into the
+estimate store. Block j = 3 is not accumulated, so six blocks contribute.
+
+The preamble of every burst must follow this rule, which the upstream
+transmitters keep:
+
+* On X, the preamble repeats every 512 samples.
+* On Y, it repeats every 512 samples, with its sign inverted for samples
+  1,024 to 2,047.
+
+With that rule the cross terms between the polarizations cancel over the six
+accumulated blocks, and the estimate of bin k is proportional to
+H(k) diag(\|Px(k)\|², \|Py(k)\|²), where H is the channel. Block 3 straddles
+the sign change, which is why it is left out. A single preamble pair used
+for every block would make each estimate singular (design review, case R2-1).
+
+During the last accumulated block (j = 6) the correlator also forms the
+diagonal sum of every bin and writes it into the X store at the pair it has
+just read. When the last diagonal sum is written, the estimate store is full.
+
+Timing
+------
+
+The inverse pass starts when the last diagonal sum is written and the timing
+hand-off register is free. The engine reads the diagonal sums from the X store
+in natural bin order and runs one inverse block. The peak search takes the
+magnitude of every output sample and keeps the running maximum, whose
+compare-and-select loop closes in one core cycle. At the end it pulses
+``timing_valid``, counts the burst in BURSTS, and loads the timing hand-off
+register with the offset and the burst id. The hand-off register stays full
+until the tap port has sent word 255 of the same burst. The result is the
+circular lag, in samples, at which the received preamble best matches the
+reference.
+
+Inversion and taps
+------------------
+
+An inverter pass starts when the estimate store is full and the tap buffer is
+free. B lanes each take one bin per half cycle, form the 2x2 inverse of the
+estimate (determinant, reciprocal and adjugate), multiply it by the bin's
+dispersion phasor, and write four 24-bit complex taps. From the estimate read
+to the tap write takes at most 18 half cycles. The estimate store becomes free
+once every address has been read. The tap buffer becomes full once word 255 is
+written.
+
+The tap port starts when the tap buffer and the timing hand-off register are
+both full. It sends the 256 words in order, with the burst's offset and id
+constant over all of them, and then frees both. The timing result of a burst
+therefore always leaves before its first tap word.
+
+Interlocks
+----------
+
+Every resource that is reused from one burst to the next has an explicit
+state. Its first writer claims it and its last reader frees it, and no safety
+rests on a cycle count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Resource
+     - States
+     - Transitions
+   * - Sample bank (each)
+     - free, filling, full
+     - Capture claims a free bank at a rise and fills it. A short burst returns
+       it to free. The forward pass frees it after reading block Y6.
+   * - Estimate store
+     - free, accumulating, full
+     - The forward pass takes a free store. The last accumulation makes it
+       full. The inverter frees it after reading every address.
+   * - Tap buffer
+     - free, full
+     - The inverter writes a free buffer and makes it full with word 255. The
+       tap port frees it after word 255 is taken.
+   * - Timing hand-off
+     - free, full
+     - The peak search fills it. The tap port frees it after word 255 is
+       taken. The inverse pass waits while it is full.
+
+A back-pressured tap port therefore stalls the inverter, then the forward
+passes, and finally capture, which drops and counts the bursts that find no
+free bank.
+
+The block is idle when no bank is filling or full, the estimate store, tap
+buffer and hand-off register are free, and the engine, correlator, inverter
+and tap port have nothing in their pipelines. STATUS.idle reports this. Table
+accesses are accepted only while CTRL.enable is 0 and the block is idle. A
+finished estimate that still waits for the inverter keeps the block busy
+(design review, case R2-5).
+
+Arithmetic
+==========
+
+This section defines every value that leaves the block, bit for bit. The bit
+layouts of the samples, table entries and taps are those of the interface
+guide.
+
+Notation
+--------
+
+All values are two's complement integers, and a complex value is a pair
+(re, im). Products and sums are exact unless a step narrows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Notation
+     - Meaning
+   * - ``x >> n``
+     - Arithmetic shift right (floor division by 2^n)
+   * - ``x >>r n``
+     - Round half up, then shift: ``(x + 2^(n-1)) >> n`` for n >= 1, and x
+       for n = 0
+   * - ``sat_w(x)``
+     - Clamp to [-2^(w-1), 2^(w-1) - 1]
+   * - ``usat_w(x)``
+     - Clamp to [0, 2^w - 1]
+   * - ``wrap16(x)``
+     - Reduce modulo 2^16 into [-2^15, 2^15 - 1]
+   * - ``conj(a)``
+     - (a.re, -a.im)
+   * - ``cmul14(a, w)``
+     - ((a.re w.re - a.im w.im) >>r 14, (a.re w.im + a.im w.re) >>r 14)
+   * - ``bitrev8(p)``, ``bitrev9(k)``
+     - p or k with its 8 or 9 bits in reverse order
+
+Operations on a complex value apply to each component.
+
+Transform
+---------
+
+Sample n (0 to 2,047) of polarization X or Y, with 8-bit components I and Q,
+enters the engine as ``x(n) = (128 I, 128 Q)``. Forward block j of a
+polarization is ``a[i] = x(256j + i)`` for i = 0 to 511. The engine computes
+a 512-point radix-2 decimation-in-frequency transform in nine stages, with
+the butterflies of each stage working on the values of the stage before::
+
+    for s = 0 to 8:
+        h = 256 >> s
+        for every i with (i mod 2h) < h:
+            m = i mod 2h
+            u = a[i] + a[i+h]
+            v = a[i] - a[i+h]
+            a[i]   = u >>r 1
+            a[i+h] = wrap16(cmul14(v >>r 1, W(m, h)))
+
+    W(m, h) = (round(16384 cos(pi m / h)), round(-16384 sin(pi m / h)))
+
+    F(k) = a[bitrev9(k)]        for k = 0 to 511
+
+The twiddle rounding is to the nearest integer, and no twiddle value falls
+exactly halfway. The result is the DFT scaled by 1/512. For m = 0 the
+multiplication returns its input b unchanged, and for m = h/2 it returns
+(b.im, -b.re), so the hardware may special-case both. Inputs of magnitude up
+to 16384 sqrt(2) never reach the 16-bit limit, but the hardware wraps the
+multiplier output to 16 bits, and a model should do the same.
+
+The inverse transform of a 512-value input b is
+``wrap16(conj(F'))``, where F' is the forward transform above applied to
+``conj(b)``. Both negations of the imaginary part are taken modulo 2^16.
+
+Channel estimate
+----------------
+
+Xj(k) and Yj(k) are the forward transforms of block j of X and of Y. Px(k)
+and Py(k) are the preamble table's entries for bin k (signed 8-bit). For the
+accumulated blocks j in {0, 1, 2, 4, 5, 6}::
+
+    s_j(k)   = (-1)^(j k)                   overlap shift of block j
+    sigma_j  = +1 for j < 3, -1 for j > 3   sign of the Y preamble
+
+    Rx = s_j(k) Px(k)
+    Ry = s_j(k) sigma_j Py(k)
+
+    c_xx = (Xj(k) conj(Rx)) >>r 4
+    c_xy = (Xj(k) conj(Ry)) >>r 4
+    c_yx = (Yj(k) conj(Rx)) >>r 4
+    c_yy = (Yj(k) conj(Ry)) >>r 4
+
+    E_e(k) = sat20(E_e(k) + c_e)            for each entry e in xx, xy, yx, yy
+
+Every E starts at 0 for block 0 of a burst, and blocks are added in the order
+0, 1, 2, 4, 5, 6. The products are exact (the negation of -128 gives 128) and
+fit 21 bits after the shift.
+
+After block 6 the diagonal sum of each bin is::
+
+    D(k)  = E_xx(k) + E_yy(k)               exact, 21 bits
+    Dq(k) = sat15(D(k) >>r 4)
+
+Timing result
+-------------
+
+The inverse transform of Dq gives d(t) for t = 0 to 511. Then::
+
+    mag(t)        = d(t).re^2 + d(t).im^2           exact, below 2^31
+    timing_offset = the smallest t with the largest mag(t)
+    timing_metric = usat16(mag(timing_offset) >> 8)
+
+Ties go to the smallest t, whatever order the samples leave the engine in.
+
+Inversion
+---------
+
+For each bin k, with the final estimate E and the register field G
+(TAP_GAIN, 0 to 31)::
+
+    det = E_xx E_yy - E_xy E_yx                     exact, 42 bits
+    r   = the smallest r >= 0 with both components of (det >> r)
+          in [-2^15, 2^15 - 1]
+    dn  = det >> r
+    q   = dn.re^2 + dn.im^2                         at most 2^31
+    u   = 0 if q = 0, else min(floor(2^45 / q), 2^17 - 1)
+    w1  = sat18((conj(dn) u) >>r 15)
+    w2  = sat18(cmul14(phi(k), w1))
+
+    adj = (E_yy, -E_xy, -E_yx, E_xx)                for taps xx, xy, yx, yy
+    T_e = sat12((adj_e w2) >>r (31 + r - G))        for each tap e
+
+phi(k) is the phasor table's entry for bin k, with 16384 standing for 1.0.
+The products ``adj_e w2`` are exact complex products, and the negations in
+adj are exact. The shift 31 + r - G is never negative. A singular estimate
+(det = 0) gives u = 0 and all taps 0.
+
+For a well-conditioned bin the taps approximate
+``T(k) = 2^(G-1) (phi(k) / 16384) E(k)^-1``. The equalizer applies them as
+``(x_out, y_out) = T (x_in, y_in)``, with taps xx and xy in the first row and
+yx and yy in the second.
+
+Schedule and throughput
+=======================
+
+At B = 2 the block must accept a preamble of 2,048 samples per polarization
+every 6,400 core cycles. At B = 1 the limit is 12,800 cycles. The engine
+and the estimate store set the interval between forward passes. Capture, the
+inverse pass, the inverter's writes and the tap port run beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Step of one burst, B = 2
+     - Core cycles
+     - Note
+   * - Forward blocks into the engine, 14 x 256
+     - 3,584
+     - exact
+   * - Flush of block Y6 and the correlator lag, to the last diagonal sum
+     - about 300
+     - estimate
+   * - Inverter reads of the estimate store, 512 bins at 2 bins per half cycle
+     - 512
+     - frees the store
+   * - Interval between forward passes
+     - about 4,400
+     - limit 6,400
+   * - Inverse block and its flush into the peak search
+     - about 512
+     - in parallel
+   * - Inverter pass, 256 half cycles plus 18 of latency
+     - 548
+     - in parallel
+   * - Capture, 256 beats into the other bank
+     - 256
+     - in parallel
+   * - Tap port, 256 words at the quarter rate with ``tap_ready`` high
+     - 1,024
+     - in parallel
+
+The next forward pass needs both the engine and a free estimate store. The
+engine is free once the inverse block has been fed, 256 cycles after the last
+diagonal sum, but the estimate store is free only after the inverter's 512
+cycles of reads, so the store sets the interval. That leaves a margin of about
+2,000 cycles (31%) at B = 2. The sustained-workload run of the testbench
+measures the interval and prints it with the lane count.
+
+Memories
+========
+
+The block has 27 macros: 13 single-port ``fakeram_256x64`` (702.2 um²) and 14
+two-port ``fakeregfile_128x64`` (280.9 um²). The single-port macros have no
+write mask, so every write to them is a whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 22 14 38
+
+   * - Store
+     - Macros
+     - Type
+     - Clock
+     - Organization
+   * - Sample store
+     - 8
+     - fakeram_256x64
+     - core
+     - Two banks of four. One word of a bank is one beat.
+   * - Spectra store
+     - 4
+     - fakeregfile_128x64
+     - core
+     - X and Y, two macros each, 256 bin pairs of 16-bit I and Q
+   * - Preamble table
+     - 1
+     - fakeram_256x64
+     - core
+     - 256 words of two 32-bit entries
+   * - Estimate store
+     - 10
+     - fakeregfile_128x64
+     - core write, half read
+     - Two sets of five, 512 bins of four 40-bit entries
+   * - Phasor table
+     - 1
+     - fakeram_256x64
+     - half
+     - 256 words of two 32-bit entries
+   * - Tap buffer
+     - 3
+     - fakeram_256x64
+     - half
+     - 256 tap words of 192 bits
+
+Sample store
+------------
+
+Bank b consists of four macros. Macro 0 holds rx_data bits [63:0] (X samples
+0 to 3 of the beat), macro 1 bits [127:64] (X 4 to 7), macro 2 bits
+[191:128] (Y 0 to 3) and macro 3 bits [255:192] (Y 4 to 7). Sample n of a
+polarization is in word n/8, slot n mod 8. One register stage sits between the
+pin registers and each bank, because the 256-bit bus fans out to eight macros
+in two rows.
+
+Spectra store
+-------------
+
+The engine emits bin pair p (0 to 255) in one cycle, with bin bitrev8(p) on
+path A and bin bitrev8(p) + 256 on path B. Pair p is stored in macro p[0] of
+its store at address p[7:1]. A word holds A.re in [15:0], A.im in [31:16],
+B.re in [47:32] and B.im in [63:48]. The diagonal sums Dq use the same layout
+in the X store. For the inverse block, cycle n (0 to 255) reads pair
+bitrev8(n), which holds Dq(n) and Dq(n + 256), the two inputs of that cycle.
+
+The engine writes X(j+1) while the correlator still reads Xj. Because the
+correlator's lag is below 256 cycles, each pair of Xj is read before X(j+1)
+overwrites it.
+
+Estimate store
+--------------
+
+Bin pair p goes to set ``p[0] xor p[7]`` at address p[7:1], and each set has
+its own read address. A set word is 320 bits: bin bitrev8(p) in [159:0] and
+bin bitrev8(p) + 256 in [319:160]. Within a bin, entries xx, xy, yx and yy
+are at [40e +: 40] for e = 0 to 3, each with re in [19:0] and im in [39:20].
+Macro m of a set holds bits [64m +: 64].
+
+The correlator writes one pair per core cycle. Pairs p and p + 1 (p even) lie
+in different sets at the same address, so its accumulation read takes both on
+one half edge. The inverter's step m (0 to 127) reads pair bitrev8(2m), with
+bins 2m and 2m + 256, and pair bitrev8(2m) + 128, with bins 2m + 1 and
+2m + 257. These two pairs differ in p[7] and agree in p[0], so they also lie
+in different sets, at different addresses. The plain mapping p mod 2 would
+put them in one set and halve the inverter's rate (design review, case R2-6).
+
+Tap buffer
+----------
+
+Macro i holds bits [64i +: 64] of a tap word. Inverter step m writes tap word
+m (bins 2m and 2m + 1) in one half cycle and word m + 128 (bins 2m + 256 and
+2m + 257) in the next, reading phasor word m and then word m + 128. At B = 1
+the even bin is held in a register so that each word is still written whole.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 18 48
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - core
+     - ``core_clk`` (chip PLL)
+     - 740.7 ps
+     - Reference
+   * - half
+     - Gate on core
+     - 1,481.5 ps
+     - Synchronous, rising edges aligned, high for half a core period
+   * - quarter
+     - Gate on core
+     - 2,963.0 ps
+     - Synchronous, rising edges aligned, high for half a core period
+   * - ``tap_clk``
+     - Own gate on core
+     - 2,963.0 ps
+     - Copy of quarter, forwarded to the equalizer, stopped in reset
+   * - hclk
+     - ``hclk`` (fabric)
+     - 4.0 ns
+     - Asynchronous to the others
+
+A 2-bit phase counter in the core domain counts 0, 1, 2, 3, 0. A core edge at
+which the phase becomes even is a half edge, and one at which it becomes 0 is
+a quarter edge. The gate enables are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Enable
+   * - half
+     - phase[0]
+   * - quarter
+     - phase = 3
+   * - ``tap_clk``
+     - phase = 3 and the block out of reset
+
+The gates are integrated clock gates, and ``test_mode`` is their test enable.
+While the phase counter is held in reset (phase = 0) all three are closed. The
+divided clocks are generated clocks on the gate outputs, with the core clock
+as master. ``tap_clk`` is a generated clock on its output port, and the tap
+port is timed against it there, because the equalizer has only the core clock
+and could not otherwise tell which core edge carries a word (design review,
+DR-03).
+
+Crossings among core, half and quarter are timed as synchronous logic with
+single-cycle paths, as for the 2:1 bus bridge with aligned rising edges in
+"A Comparison of Three Verification Techniques: Directed Testing,
+Pseudo-Random Testing and Property Checking", section 2.1. No multicycle path
+is planned. Any that is added needs a phase enable in the RTL and an assertion
+in the testbench. The core signals ``half_next`` (phase[0]), ``quarter_next``
+(phase = 3), ``half_now`` (not phase[0]) and ``quarter_now`` (phase = 0)
+carry these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Direction
+     - Rule
+   * - Core to half
+     - An event is a core register asserted for exactly one core cycle with
+       ``half_next`` high, so exactly one half edge sees it. Levels are held
+       stable over the half edge.
+   * - Half to core
+     - A half register holds for two core cycles. The core acts on it only
+       in a cycle with ``half_now`` high, so it counts once.
+   * - Core to quarter
+     - As for half, with ``quarter_next``
+   * - Quarter to core
+     - As for half, with ``quarter_now``
+
+The crossing registers are:
+
+* the estimate store's read data into the correlator (half to core),
+* the estimate store's write against its read (core against half),
+* the phasor table write by the table loader (core to half),
+* the tap buffer's read by the tap port (half to quarter),
+* the timing hand-off register into ``tap_timing`` and ``tap_burst_id``
+  (core to quarter),
+* the control events ``inv_start`` (core to half), ``inv_est_done`` and
+  ``inv_done`` (half to core) and ``tap_sent`` (quarter to core).
+
+hclk meets the core domain only in the bridge. Two toggles, each through a
+4-stage synchronizer, carry request and acknowledge, and the address, data and
+response are held stable while a toggle crosses. Each side also sees the
+other's reset through a 2-stage synchronizer. Because the indication is
+shorter than the toggle, a side always learns of the other's reset before it
+sees the toggle that the reset causes (design review, case R2-4).
+
+Resets
+======
+
+``core_rst_n`` resets the core, half and quarter domains. ``hresetn`` resets
+the AHB side alone. Both assert asynchronously and are released through
+synchronizers. Every other register that needs a reset takes it
+synchronously, because the ASAP7 scan flops have no asynchronous one.
+
+Core reset
+----------
+
+``core_rst_n`` clears a 2-flop synchronizer whose output, ``reset_phase_n``,
+resets the phase counter. It also clears ``reset_block_n``, which resets all
+core, half and quarter logic synchronously and closes the ``tap_clk`` gate at
+once. After ``core_rst_n`` rises, the synchronizer releases the phase counter
+on the second core edge, and the divided clocks start. They run at their own
+rates while the rest of the block is still held, so the half and quarter
+registers get clock edges to take their reset on. A counter then releases
+``reset_block_n`` 40 core cycles later, which is a quarter edge, so the block
+leaves reset on a core edge that is also a half and a quarter edge. In those 40
+cycles the half registers see 20 edges and the quarter registers 10 edges of
+reset.
+
+A core reset alone does the following:
+
+* Every burst in flight is lost, with no timing result or taps. CTRL,
+  TAP_GAIN, the counters and all states return to their reset values.
+* The table macros are not cleared. Their contents are kept, except a table
+  word whose write was under way when the reset asserted.
+* The AHB side sees the reset and answers every access that needs the core
+  with ERROR, until it sees the release.
+* ``tap_clk`` stops and restarts only after quarter edges have cleared
+  ``tap_valid``. The equalizer therefore never takes a stale word while the
+  block is in reset, and never sees the core rate while the phase counter is
+  held (design review, case R2-3).
+
+Bridge and AHB reset
+--------------------
+
+The hclk side of the bridge holds its request toggle, which ``hreset_n``
+resets, and the address, data and write flag. The core side holds its
+acknowledge toggle, which ``reset_block_n`` resets, and the response.
+``core_down`` (the inverse of ``reset_block_n``) crosses to hclk, and
+``ahb_down`` (the inverse of ``hreset_n``) crosses to the core.
+
+* A request is seen when the synchronized request differs from the core
+  side's last-seen value, and an acknowledge when the synchronized acknowledge
+  differs from the hclk side's last-seen value.
+* The hclk side copies the synchronized acknowledge into its last-seen value
+  whenever no request is out. While ``core_down`` is seen it ends a waiting or
+  new core access with ERROR without toggling the request.
+* The core side copies the synchronized request into its last-seen value
+  while it is in reset, idle, or sees ``ahb_down``, and acts on no request
+  while it sees ``ahb_down``.
+* The core side acknowledges an access only if it has not seen ``ahb_down``
+  since the request.
+* After its own reset the hclk side sends no request for three hclk edges, so
+  that an acknowledge still in flight is absorbed first.
+
+An ``hresetn`` alone resets the AHB slave and the hclk side of the bridge and
+leaves the registers, tables and bursts alone. An access under way when it
+asserts may or may not take effect in the core.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Input
+     - Minimum low
+     - Set by
+   * - ``core_rst_n``
+     - 4 core cycles
+     - The asynchronous clears of the reset synchronizer and the stretch
+       counter. Every other register is held by the 40-cycle stretch, which
+       starts when the pulse ends.
+   * - ``hresetn``
+     - 2 hclk cycles
+     - A late acknowledge from the core side, which must be absorbed before
+       the hclk side sends its first request
+
+The stretch and the minimum lengths are derived as follows. Times use
+740.7 ps per core cycle and 4.0 ns per hclk cycle. A synchronizer of depth d
+takes up to d + 1 edges of its clock, counting the edge that may miss the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - What the reset must cover
+     - Needs
+     - Gets
+   * - Half pipeline (inverter, 18 half cycles)
+     - 18 half edges
+     - 20 half edges
+   * - Quarter registers (tap port) cleared before ``tap_clk`` opens
+     - 1 quarter edge
+     - 10 quarter edges
+   * - hclk side sees ``core_down`` (2 stages) and the reset acknowledge
+       toggle settles through 4 stages
+     - 1 + 2 + 4 hclk edges, 28 ns
+     - the 40-cycle stretch alone, 29.6 ns
+   * - Core side, while it sees ``ahb_down``, copies the reset request toggle
+       (one hclk edge), which settles through 4 core stages
+     - 4 ns + 6 core cycles, 8.4 ns
+     - ``hreset_n`` low for at least 12 ns
+   * - An access that ends before the core sees ``ahb_down`` (3 core cycles)
+       is still acknowledged, and that toggle settles through 4 hclk stages
+       and is absorbed (6 hclk edges)
+     - 2.2 ns + 24 ns, 26.2 ns from the assertion
+     - first request at least 28 ns after the assertion
+
+``hreset_n`` stays low for at least one hclk period after ``hresetn`` rises, so
+2 hclk cycles at the port keep it low for at least 12 ns. The first request
+after the reset then leaves no earlier than 2 + 1 + 4 hclk periods (28 ns)
+after the assertion: the port's low time, the synchronizer release, and the
+three edges of waiting plus the edge that sends it.
+
+Test
+====
+
+The block has full scan with muxed scan flops. ``test_mode`` forces every
+clock gate on, so in shift all core, half and quarter registers shift on
+``core_clk``. Shift runs at 100 MHz on ``core_clk`` and ``hclk``. In the
+shift mode the divided clocks are not defined, because their gates are forced
+on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 15
+     - ``core_clk``
+     - Core, half and quarter registers, the phase counter included
+   * - 16
+     - ``hclk``
+     - AHB slave and the hclk side of the bridge
+
+No chain has more than 2,000 flops or mixes clocks, and no chain ends on the
+first stage of a synchronizer. The only unscanned flops are those of the reset
+synchronizers and the stretch counter, which need an asynchronous clear. The
+flow stitches the chains, so ``scan_out`` is tied to 0 in the RTL.
+
+The flow reads one set of constraints in which ``test_mode`` and ``scan_en``
+are left free and ``half`` and ``quarter`` are defined. Shift paths between
+gated branches are then timed and get hold repair. Only the sign-off modes
+apply the case analysis (design review, DR-09).
+
+Floorplan
+=========
+
+Die
+---
+
+The outline is a 3:2 rectangle, longer west to east, sized for 66%
+utilization, which counts standard cells, taps and macros over the core. The
+cell area is set by the first synthesis and recorded in runs/. The plan uses
+15,000 um² (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Macros, 13 x 702.2 + 14 x 280.9 um²
+     - 13,062 um²
+   * - Core area, (15,000 + 13,062) / 0.66
+     - 42,520 um² (estimate)
+   * - Core, 3:2
+     - 252.5 x 168.4 um (estimate)
+
+Macro rows
+----------
+
+The macros stand in two rows, flush with the north and south core edges, and
+are not rotated. Their pins are on one vertical side, on M4. Mirrored pairs
+(MY beside R0) face their pins into a shared channel, and a macro without a
+partner faces its own channel. The channels are routing only, under a hard
+placement blockage.
+
+Every pin's wire leaves its channel lengthwise on a vertical layer. M3, M5 and
+M7 (pitches 36, 48 and 64 nm) give 64.2 tracks per micron of channel width.
+Half of them are planned for the pins, and the rest are left for vias, pin
+access and the M5 straps, so a channel is ``pins / 32.1`` um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Channel
+     - Signal pins
+     - Width
+   * - fakeram pair
+     - 278
+     - 8.7 um
+   * - fakeregfile pair
+     - 420
+     - 13.1 um
+   * - fakeregfile alone
+     - 210
+     - 6.5 um
+   * - fakeram alone
+     - 139
+     - 4.3 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 16 16 16
+
+   * - Row
+     - Groups, west to east
+     - Macros
+     - Channels
+     - Length
+   * - South
+     - sample bank 0 (4), spectra store (4), estimate set 0 (5), tap buffer
+       bits 128 to 191 (1)
+     - 158.8 um
+     - 80.5 um
+     - 239.3 um
+   * - North
+     - sample bank 1 (4), estimate set 1 (5), preamble and phasor tables as a
+       pair (2), tap buffer bits 0 to 127 (2)
+     - 175.6 um
+     - 67.3 um
+     - 242.9 um
+
+Both rows fit the 252.5 um core, with 13.2 um and 9.6 um to spare. The
+floorplan script derives each channel from its pin count, checks each row
+against the core width of the synthesized size, and fails if one does not fit
+(design review, DR-10). If a row does not fit, the two-port macros are stacked
+two high.
+
+Middle band and density
+-----------------------
+
+The rows leave a middle band of 168.4 - 2 x 42.0 = 84.4 um. Cells can be
+placed in the band (21,300 um²) and in the 8.4 um strips between the
+two-port macros and the band (1,000 um²), about 22,300 um² in all (estimate).
+Row segments shorter than 14 um, such as the ends of the macro rows, get no
+taps and are blocked. The 15,000 um² of cells
+fill 67% of the placeable area, and taps, the clock tree, hold cells and
+timing repair bring it to about 70 to 74% (estimate). The floorplan script
+reports this placeable density, and runs/ records it (design review, DR-11).
+If placement or global routing shows that the band cannot close, the die grows
+in small steps, each recorded in runs/ with its reason.
+
+The logic in the band follows the data flow, west to east: capture at the west
+edge, the engine, the correlator between the two estimate sets, the peak
+search, the inverter, and the tap port and timing registers at the east edge.
+The AHB slave and the bridge sit at the north edge, between sample bank 1 and
+estimate set 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 14 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - West
+     - ``rx_valid``, ``rx_data``, ``rx_burst_id``, ``burst_window``
+     - 266
+     - Middle 84 um, between the rows
+   * - East
+     - Timing port and tap port
+     - 254
+     - Between the rows
+   * - North
+     - AHB-Lite slave
+     - 92
+     - Above the AHB logic
+   * - South
+     - ``core_clk``, ``core_rst_n``, test and scan
+     - 38
+     - Near the middle
+
+Signals route on M2 to M7. M1 carries cell pins and rails, and M8 and M9
+carry power only.
+
+Clock tree
+==========
+
+The tree must meet these limits at the slow and the fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Limit
+     - Value
+   * - Insertion delay, core
+     - at most 380 ps
+   * - Insertion delay, half, quarter and ``tap_clk``
+     - at most 450 ps
+   * - Skew within each clock, and across core, half and quarter at every
+       crossing register pair
+     - at most 60 ps
+   * - Setup and hold uncertainty
+     - 22 ps and 10 ps
+
+The tree is a trunk from ``core_clk`` on the south edge to the centre of the
+middle band. The half, quarter and ``tap_clk`` gates sit at the end of the
+trunk. Core branches take one matching stage there, so that both families
+leave the trunk at the same depth. The functional clock gates, such as the one
+for the engine's delay lines, sit below that. The crossing registers sit in the
+east half of the middle band, where the divided clocks must arrive within
+60 ps of core. The registers of each port interface get balanced leaves,
+because the port budgets count from their mean clock arrival.
+
+The macros get no clock offset. Several of them are crossing registers, and
+an offset large enough for their 50 ps hold would take 45 to 55 ps at the slow
+corner, nearly the whole 60 ps skew limit (design review, DR-12). Instead, the
+last register in front of each macro is clocked from the macro's own leaf.
+That leaves about 20 ps of hold per input, which one delay cell covers, and
+3,000 to 6,000 such cells (estimate) are budgeted in the area.
+
+LVT is the main cell flavour, for flops, the clock tree and the port drivers.
+SLVT is used only on critical paths, for at most 35% of cells, and RVT may take
+non-critical logic to save leakage.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Standard-cell rails, with M2 doubling M1 along every row
+   * - M5, M6
+     - Straps over the whole core. Over the macros, M5 picks up each macro's M4
+       supply stripes, which forms the macro grids.
+   * - M8, M9
+     - Power only, feeding the M5 and M6 straps. The block's supply pins are
+       on M9.
+
+Static IR drop must stay within 2% on each rail, which is 14 mV on VDD and on
+VSS at the typical corner's 0.7 V, where the IR run is made. The block is one
+level, so the whole 2% is its own. For the analysis each single-port macro
+draws 3 mW and each two-port macro 4 mW (estimates), 95 mW in all on
+13,062 um², which makes the macro rows the densest load of the block.
+
+The power analysis already counts each macro's own Liberty power in the
+workload, and a free-running fakeram shows about 3.6 mW at the core rate. So
+the project adds ``macro_mw`` per macro type only up to the figure above, and
+never a negative amount (design review, DR-13). Each type takes the lowest own
+power among its instances, so that no instance falls below its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 28 28
+
+   * - Macro type
+     - Count
+     - Figure
+     - ``macro_mw``
+     - Power in the IR run
+   * - fakeram_256x64
+     - 13
+     - 3 mW
+     - 3 mW less the lowest own power, at least 0
+     - at least 39 mW
+   * - fakeregfile_128x64
+     - 14
+     - 4 mW
+     - 4 mW less the lowest own power, at least 0
+     - at least 56 mW
+
+The own powers come from the workload run on the final netlist. The first
+power run sets them, and runs/ records them with the resulting ``macro_mw``
+and each macro's total beside its figure. The strap widths and pitches are set
+in the power-grid script, and the IR run in runs/ shows whether they hold the
+drop.
