@@ -1,0 +1,156 @@
+// AHB-Lite slave
+
+module bpp_ahb (
+  input  logic        hclk,
+  input  logic        hreset_n,
+  input  logic        hsel,
+  input  logic [15:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic        acc_valid,
+  output logic [15:0] acc_addr,
+  output logic        acc_write,
+  output logic [31:0] acc_wdata,
+  input  logic        acc_done,
+  input  logic [31:0] acc_rdata,
+  input  logic        acc_error
+);
+
+  localparam logic [15:0] ADDR_ID       = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL     = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS   = 16'h0008;
+  localparam logic [15:0] ADDR_TAP_GAIN = 16'h000C;
+  localparam logic [15:0] ADDR_BURSTS   = 16'h0010;
+  localparam logic [15:0] ADDR_DROPS    = 16'h0014;
+  localparam logic [4:0]  PAGE_PREAMBLE = 5'b01000;
+  localparam logic [4:0]  PAGE_PHASOR   = 5'b10000;
+  localparam logic [2:0]  SIZE_WORD     = 3'b010;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_WDATA,
+    STATE_BRIDGE,
+    STATE_ERROR
+  } state_t;
+
+  state_t state;
+  logic   address_valid;
+  logic   mapped;
+  logic   writable;
+  logic   address_error;
+  logic   held_error;
+  logic   held;
+  logic   reset_seen;
+
+  // Decode the address phase
+  assign address_valid = hsel & hready & htrans[1];
+
+  always_comb begin
+    unique case (haddr)
+      ADDR_CTRL, ADDR_TAP_GAIN: begin
+        mapped   = 1'b1;
+        writable = 1'b1;
+      end
+      ADDR_ID, ADDR_STATUS, ADDR_BURSTS, ADDR_DROPS: begin
+        mapped   = 1'b1;
+        writable = 1'b0;
+      end
+      default: begin
+        mapped   = (haddr[15:11] == PAGE_PREAMBLE) | (haddr[15:11] == PAGE_PHASOR);
+        writable = 1'b1;
+      end
+    endcase
+  end
+
+  assign address_error = ~mapped
+                       | (haddr[1:0] != 2'b00)
+                       | (hsize != SIZE_WORD)
+                       | (hwrite & ~writable);
+
+  // Capture the transfer
+  always_ff @(posedge hclk) begin
+    if (address_valid) begin
+      acc_addr   <= haddr;
+      acc_write  <= hwrite;
+      held_error <= address_error;
+    end
+  end
+
+  // Run the data phase
+  always_ff @(posedge hclk) begin
+    acc_valid  <= 1'b0;
+    reset_seen <= ~hreset_n;
+
+    if (!hreset_n) begin
+      // Take an address phase at the end of a reset and keep it one more edge,
+      // because the master can start in the first cycle after hresetn rises,
+      // before hreset_n does.
+      held <= address_valid & reset_seen;
+      if (address_valid && reset_seen) begin
+        state     <= STATE_WDATA;
+        hreadyout <= 1'b0;
+        hresp     <= 1'b0;
+      end else if (!(held && state == STATE_WDATA)) begin
+        state     <= STATE_IDLE;
+        hreadyout <= 1'b1;
+        hresp     <= 1'b0;
+        hrdata    <= '0;
+      end
+    end else begin
+      held <= 1'b0;
+
+      unique case (state)
+        STATE_IDLE: begin
+          if (address_valid && address_error) begin
+            state     <= STATE_ERROR;
+            hreadyout <= 1'b0;
+            hresp     <= 1'b1;
+          end else if (address_valid) begin
+            state     <= STATE_WDATA;
+            hreadyout <= 1'b0;
+            hresp     <= 1'b0;
+          end else begin
+            hreadyout <= 1'b1;
+            hresp     <= 1'b0;
+          end
+        end
+
+        STATE_WDATA: begin
+          if (held_error) begin
+            state <= STATE_ERROR;
+            hresp <= 1'b1;
+          end else begin
+            state     <= STATE_BRIDGE;
+            acc_valid <= 1'b1;
+            if (acc_write) begin
+              acc_wdata <= hwdata;
+            end
+          end
+        end
+
+        STATE_BRIDGE: begin
+          if (acc_done) begin
+            state     <= acc_error ? STATE_ERROR : STATE_IDLE;
+            hreadyout <= ~acc_error;
+            hresp     <= acc_error;
+            if (!acc_write && !acc_error) begin
+              hrdata <= acc_rdata;
+            end
+          end
+        end
+
+        STATE_ERROR: begin
+          state     <= STATE_IDLE;
+          hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+endmodule
