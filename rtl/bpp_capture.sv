@@ -1,0 +1,205 @@
+// Burst capture
+
+module bpp_capture (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         rx_valid,
+  input  logic [255:0] rx_data,
+  input  logic [7:0]   rx_burst_id,
+  input  logic         burst_window,
+
+  input  logic         enable,
+  input  logic         bank_take,
+  input  logic         bank_release,
+
+  output logic         wr_en,
+  output logic         wr_bank,
+  output logic [7:0]   wr_addr,
+  output logic [255:0] wr_data,
+
+  output logic [1:0]   bank0_state,
+  output logic [1:0]   bank1_state,
+  output logic         head_full,
+  output logic         head_bank,
+  output logic [7:0]   head_burst_id,
+  output logic         drop_full,
+  output logic         drop_short
+);
+
+  localparam logic [1:0] FREE    = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] FULL    = 2'd2;
+  localparam logic [1:0] READING = 2'd3;
+
+  logic         rx_valid_q;
+  logic [255:0] rx_data_q;
+  logic [7:0]   rx_burst_id_q;
+  logic         burst_window_q;
+  logic         window_prev;
+  logic         rise;
+
+  logic [1:0]   state [2];
+  logic [7:0]   burst_id [2];
+  logic         fill_bank;
+  logic [7:0]   beat;
+  logic         filling;
+  logic [1:0]   bank_free;
+  logic         claim;
+  logic         claim_bank;
+  logic         fill_beat;
+  logic         fill_last;
+  logic         fill_short;
+  logic [1:0]   now_full;
+  logic [1:0]   state_next [2];
+  logic         head_next;
+  logic         read_bank;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_valid_q     <= 1'b0;
+      burst_window_q <= 1'b0;
+    end else begin
+      rx_valid_q     <= rx_valid;
+      burst_window_q <= burst_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_data_q     <= rx_data;
+    rx_burst_id_q <= rx_burst_id;
+  end
+
+  // window rise, armed only by a low level seen while enabled
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_prev <= 1'b1;
+    end else if (!enable) begin
+      window_prev <= 1'b1;
+    end else begin
+      window_prev <= burst_window_q;
+    end
+  end
+
+  assign rise = burst_window_q & ~window_prev;
+
+  // claim a free bank, bank 0 first
+  assign claim      = rise & (bank_free[0] | bank_free[1]);
+  assign claim_bank = ~bank_free[0];
+
+  // fill beats, ended early by a low window
+  assign fill_beat  = filling & burst_window_q & rx_valid_q;
+  assign fill_last  = fill_beat & (beat == 8'd255);
+  assign fill_short = filling & ~burst_window_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat      <= 8'd0;
+      fill_bank <= 1'b0;
+    end else if (claim) begin
+      beat      <= {7'd0, rx_valid_q};
+      fill_bank <= claim_bank;
+    end else if (fill_beat) begin
+      beat <= beat + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim) begin
+      burst_id[claim_bank] <= rx_burst_id_q;
+    end
+  end
+
+  // bank states
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      now_full[b] = fill_last & (fill_bank == b[0]);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      state_next[b] = state[b];
+      if (claim && claim_bank == b[0]) begin
+        state_next[b] = FILLING;
+      end else if (now_full[b]) begin
+        state_next[b] = FULL;
+      end else if (fill_short && fill_bank == b[0]) begin
+        state_next[b] = FREE;
+      end else if (bank_take && head_bank == b[0]) begin
+        state_next[b] = READING;
+      end else if (bank_release && read_bank == b[0]) begin
+        state_next[b] = FREE;
+      end
+    end
+  end
+
+  // the oldest full bank is read first
+  always_comb begin
+    head_next = head_bank;
+    if (bank_take) begin
+      if (state_next[~head_bank] == FULL) begin
+        head_next = ~head_bank;
+      end
+    end else if (now_full[~head_bank] && state[head_bank] != FULL) begin
+      head_next = ~head_bank;
+    end
+  end
+
+  // Decode the flags from the next state, so that the write path starts at registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state[0]     <= FREE;
+      state[1]     <= FREE;
+      bank_free[0] <= 1'b1;
+      bank_free[1] <= 1'b1;
+      filling      <= 1'b0;
+      head_bank    <= 1'b0;
+      head_full    <= 1'b0;
+    end else begin
+      state[0]     <= state_next[0];
+      state[1]     <= state_next[1];
+      bank_free[0] <= (state_next[0] == FREE);
+      bank_free[1] <= (state_next[1] == FREE);
+      filling      <= (state_next[0] == FILLING) | (state_next[1] == FILLING);
+      head_bank    <= head_next;
+      head_full    <= (state_next[head_next] == FULL);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_bank <= 1'b0;
+    end else if (bank_take) begin
+      read_bank <= head_bank;
+    end
+  end
+
+  assign head_burst_id = burst_id[head_bank];
+
+  // write request, registered again in front of each bank
+  assign wr_en   = fill_beat | (claim & rx_valid_q);
+  assign wr_bank = claim ? claim_bank : fill_bank;
+  assign wr_addr = claim ? 8'd0 : beat;
+  assign wr_data = rx_data_q;
+
+  assign bank0_state = state[0];
+  assign bank1_state = state[1];
+
+  // drop events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_full  <= 1'b0;
+      drop_short <= 1'b0;
+    end else begin
+      drop_full  <= rise & ~claim;
+      drop_short <= fill_short;
+    end
+  end
+
+  // interlock checks
+  assert property (@(posedge clk) disable iff (!rst_n) !(claim && filling));
+  assert property (@(posedge clk) disable iff (!rst_n) bank_take |-> head_full);
+
+endmodule

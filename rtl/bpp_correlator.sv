@@ -1,0 +1,343 @@
+// Channel estimate correlator
+
+module bpp_correlator
+  import bpp_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [1:0]       phase,
+
+  // engine output tags
+  input  logic             eng_valid,
+  input  logic             eng_start,
+  input  logic [TAG_W-1:0] eng_tag,
+
+  // spectra store
+  output logic             x_re,
+  output logic [7:0]       x_rpair,
+  input  logic [63:0]      x_rdata,
+  output logic             y_re,
+  output logic [7:0]       y_rpair,
+  input  logic [63:0]      y_rdata,
+  output logic             diag_we,
+  output logic [7:0]       diag_pair,
+  output logic [63:0]      diag_data,
+
+  // estimate store
+  output logic             est_we,
+  output logic [7:0]       est_wpair,
+  output logic [319:0]     est_wdata,
+  output logic             est_re,
+  output logic [6:0]       est_raddr,
+  input  logic [319:0]     est_rdata0,
+  input  logic [319:0]     est_rdata1,
+
+  // preamble table loader
+  input  logic             pre_en,
+  input  logic             pre_we,
+  input  logic [7:0]       pre_addr,
+  input  logic [63:0]      pre_wdata,
+  output logic [63:0]      pre_rdata,
+
+  // inverse transform input
+  input  logic             ifft_start,
+  output logic             ifft_valid,
+  output logic             ifft_first,
+  output logic [15:0]      ifft_a_re,
+  output logic [15:0]      ifft_a_im,
+  output logic [15:0]      ifft_b_re,
+  output logic [15:0]      ifft_b_im,
+
+  output logic             est_full,
+  output logic             diag_done,
+  output logic             busy
+);
+
+  // pipeline depth from the spectra read request to the diagonal write
+  localparam int DEPTH = 11;
+
+  logic             half_next;
+  logic             y_block;
+  logic             pending;
+  logic [2:0]       pending_j;
+  logic             run;
+  logic [7:0]       run_pair;
+  logic [2:0]       run_j;
+  logic             use_old;
+  logic             last_block;
+
+  logic             stage_valid [1:DEPTH];
+  logic [7:0]       stage_pair [1:DEPTH];
+
+  logic             ifft_run;
+  logic [7:0]       ifft_count;
+  logic [3:1]       ifft_stage;
+  logic [3:1]       ifft_stage_first;
+
+  logic             pre_ce_q;
+  logic             pre_we_q;
+  logic [7:0]       pre_addr_q;
+  logic [63:0]      pre_wdata_q;
+  logic             pre_ce_d;
+  logic [63:0]      pre_macro_rdata;
+
+  logic [63:0]      x_q;
+  logic [63:0]      x_copy_q;
+  logic [63:0]      y_q;
+  logic [63:0]      y_copy_q;
+  logic [63:0]      pre_x_high_q;
+  logic [63:0]      pre_x_low_q;
+  logic [63:0]      pre_y_high_q;
+  logic [63:0]      pre_y_low_q;
+  logic [319:0]     old_q [2];
+  logic             old_set;
+  logic             negate_x;
+  logic             negate_y;
+
+  // accumulate every Y block but the straddling one
+  assign half_next = phase[0];
+  assign y_block   = eng_valid & eng_start & ~eng_tag[4] & eng_tag[3] & (eng_tag[2:0] != 3'd3);
+
+  // start the read run on a half phase so pairs 2a and 2a+1 share an estimate read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      run     <= 1'b0;
+    end else begin
+      if (y_block) begin
+        pending <= 1'b1;
+      end else if (pending && half_next) begin
+        pending <= 1'b0;
+      end
+      if (pending && half_next) begin
+        run <= 1'b1;
+      end else if (run_pair == 8'd255) begin
+        run <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (y_block) begin
+      pending_j <= eng_tag[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      run_pair <= 8'd0;
+    end else begin
+      run_pair <= run_pair + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending && half_next) begin
+      run_j <= pending_j;
+    end
+  end
+
+  assign use_old    = (run_j != 3'd0);
+  assign last_block = (run_j == 3'd6);
+
+  // pair tracking through the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= DEPTH; k++) begin
+        stage_valid[k] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= run;
+      for (int k = 2; k <= DEPTH; k++) begin
+        stage_valid[k] <= stage_valid[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_pair[1] <= run_pair;
+    for (int k = 2; k <= DEPTH; k++) begin
+      stage_pair[k] <= stage_pair[k - 1];
+    end
+  end
+
+  // inverse transform input, X store pair bitrev8(n) in cycle n
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ifft_run         <= 1'b0;
+      ifft_count       <= 8'd0;
+      ifft_stage       <= 3'd0;
+      ifft_stage_first <= 3'd0;
+      ifft_valid       <= 1'b0;
+      ifft_first       <= 1'b0;
+    end else begin
+      if (ifft_start) begin
+        ifft_run <= 1'b1;
+      end else if (ifft_count == 8'd255) begin
+        ifft_run <= 1'b0;
+      end
+      if (ifft_run) begin
+        ifft_count <= ifft_count + 8'd1;
+      end
+      ifft_stage       <= {ifft_stage[2:1], ifft_run};
+      ifft_stage_first <= {ifft_stage_first[2:1], ifft_run & (ifft_count == 8'd0)};
+      ifft_valid       <= ifft_stage[3];
+      ifft_first       <= ifft_stage_first[3];
+    end
+  end
+
+  // spectra reads
+  assign x_re    = run | ifft_run;
+  assign x_rpair = ifft_run ? bitrev8(ifft_count) : run_pair;
+  assign y_re    = run;
+  assign y_rpair = run_pair;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3] || ifft_stage[3]) begin
+      x_q <= x_rdata;
+    end
+  end
+
+  // Copy every operand so that each register drives two multipliers.
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      x_copy_q     <= x_rdata;
+      y_q          <= y_rdata;
+      y_copy_q     <= y_rdata;
+      pre_x_high_q <= pre_rdata;
+      pre_x_low_q  <= pre_rdata;
+      pre_y_high_q <= pre_rdata;
+      pre_y_low_q  <= pre_rdata;
+    end
+  end
+
+  assign ifft_a_re = x_q[15:0];
+  assign ifft_a_im = x_q[31:16];
+  assign ifft_b_re = x_q[47:32];
+  assign ifft_b_im = x_q[63:48];
+
+  // preamble table, read with the spectra
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pre_ce_q <= 1'b0;
+      pre_we_q <= 1'b0;
+      pre_ce_d <= 1'b0;
+    end else begin
+      pre_ce_q <= pre_en | run;
+      pre_we_q <= pre_en & pre_we;
+      pre_ce_d <= pre_ce_q & ~pre_we_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pre_en) begin
+      pre_addr_q  <= pre_addr;
+      pre_wdata_q <= pre_wdata;
+    end else if (run) begin
+      pre_addr_q <= run_pair;
+    end
+  end
+
+  bpp_sram_sp_256x64 u_preamble (
+    .clk   (clk),
+    .ce    (pre_ce_q),
+    .we    (pre_we_q),
+    .addr  (pre_addr_q),
+    .wdata (pre_wdata_q),
+    .rdata (pre_macro_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (pre_ce_d) begin
+      pre_rdata <= pre_macro_rdata;
+    end
+  end
+
+  // estimate read of pairs 2a and 2a+1, asserted in the core cycle before a half edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      est_re <= 1'b0;
+    end else begin
+      est_re <= stage_valid[2] & ~stage_pair[2][0] & use_old;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      est_raddr <= stage_pair[2][7:1];
+    end
+  end
+
+  // take the estimate one core cycle after the half edge that read it
+  always_ff @(posedge clk) begin
+    if (stage_valid[6] && !stage_pair[6][0] && use_old) begin
+      old_q[0] <= est_rdata0;
+      old_q[1] <= est_rdata1;
+    end
+  end
+
+  // pair p sits in set p[0] xor p[7]
+  assign old_set = stage_pair[6][0] ^ stage_pair[6][7];
+
+  // reference sign: (-1)^(j*k) for both, and negative Y reference after the straddle
+  assign negate_x = run_j[0] & stage_pair[6][7];
+  assign negate_y = negate_x ^ run_j[2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bin
+    bpp_correlator_bin u_bin (
+      .clk           (clk),
+      .product_en    (stage_valid[4]),
+      .x             (x_q[32 * b +: 32]),
+      .x_copy        (x_copy_q[32 * b +: 32]),
+      .y             (y_q[32 * b +: 32]),
+      .y_copy        (y_copy_q[32 * b +: 32]),
+      .pre_x_high    (pre_x_high_q[32 * b +: 32]),
+      .pre_x_low     (pre_x_low_q[32 * b +: 32]),
+      .pre_y_high    (pre_y_high_q[32 * b +: 32]),
+      .pre_y_low     (pre_y_low_q[32 * b +: 32]),
+      .sum_en        (stage_valid[5]),
+      .round_en      (stage_valid[6]),
+      .negate_x      (negate_x),
+      .negate_y      (negate_y),
+      .use_old       (use_old),
+      .old_set       (old_set),
+      .accum_en      (stage_valid[7]),
+      .old0          (old_q[0][160 * b +: 160]),
+      .old1          (old_q[1][160 * b +: 160]),
+      .diag_sum_en   (stage_valid[8] & last_block),
+      .diag_round_en (stage_valid[9] & last_block),
+      .estimate      (est_wdata[160 * b +: 160]),
+      .diag          (diag_data[32 * b +: 32])
+    );
+  end
+
+  // estimate write, then diagonal write in the last block
+  assign est_we    = stage_valid[8];
+  assign est_wpair = stage_pair[8];
+  assign diag_we   = stage_valid[10] & last_block;
+  assign diag_pair = stage_pair[10];
+
+  // report once the last write has reached its macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      est_full  <= 1'b0;
+      diag_done <= 1'b0;
+    end else begin
+      est_full  <= stage_valid[9] & (stage_pair[9] == 8'd255) & last_block;
+      diag_done <= stage_valid[11] & (stage_pair[11] == 8'd255) & last_block;
+    end
+  end
+
+  always_comb begin
+    busy = pending | run | ifft_run | ifft_valid | (ifft_stage != 3'd0);
+    for (int k = 1; k <= DEPTH; k++) begin
+      busy = busy | stage_valid[k];
+    end
+  end
+
+  // interlock checks
+  assert property (@(posedge clk) disable iff (!rst_n) y_block |-> !pending && !run);
+  assert property (@(posedge clk) disable iff (!rst_n) ifft_start |-> !ifft_run && !run);
+  assert property (@(posedge clk) disable iff (!rst_n) est_re |-> half_next);
+
+endmodule

@@ -1,0 +1,257 @@
+// Capture and sample store unit test
+
+module tb_capture;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         rx_valid = 1'b0;
+  logic [255:0] rx_data = '0;
+  logic [7:0]   rx_burst_id = '0;
+  logic         burst_window = 1'b0;
+  logic         enable = 1'b0;
+  logic         pass_start = 1'b0;
+  logic         pass_bank = 1'b0;
+
+  logic         wr_en;
+  logic         wr_bank;
+  logic [7:0]   wr_addr;
+  logic [255:0] wr_data;
+  logic [1:0]   bank0_state;
+  logic [1:0]   bank1_state;
+  logic         head_full;
+  logic         head_bank;
+  logic [7:0]   head_burst_id;
+  logic         drop_full;
+  logic         drop_short;
+  logic         pass_done;
+  logic         busy;
+  logic         smp_valid;
+  logic         smp_first;
+  logic         smp_pol;
+  logic [2:0]   smp_block;
+  logic [15:0]  smp_a_re;
+  logic [15:0]  smp_a_im;
+  logic [15:0]  smp_b_re;
+  logic [15:0]  smp_b_im;
+
+  logic [255:0] beats [1024];
+  int           errors = 0;
+  int           drop_full_count = 0;
+  int           drop_short_count = 0;
+
+  always #5 clk = ~clk;
+
+  bpp_capture u_capture (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rx_valid      (rx_valid),
+    .rx_data       (rx_data),
+    .rx_burst_id   (rx_burst_id),
+    .burst_window  (burst_window),
+    .enable        (enable),
+    .bank_take     (pass_start),
+    .bank_release  (pass_done),
+    .wr_en         (wr_en),
+    .wr_bank       (wr_bank),
+    .wr_addr       (wr_addr),
+    .wr_data       (wr_data),
+    .bank0_state   (bank0_state),
+    .bank1_state   (bank1_state),
+    .head_full     (head_full),
+    .head_bank     (head_bank),
+    .head_burst_id (head_burst_id),
+    .drop_full     (drop_full),
+    .drop_short    (drop_short)
+  );
+
+  bpp_sample_store u_store (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .wr_en      (wr_en),
+    .wr_bank    (wr_bank),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .pass_start (pass_start),
+    .pass_bank  (pass_bank),
+    .pass_done  (pass_done),
+    .busy       (busy),
+    .smp_valid  (smp_valid),
+    .smp_first  (smp_first),
+    .smp_pol    (smp_pol),
+    .smp_block  (smp_block),
+    .smp_a_re   (smp_a_re),
+    .smp_a_im   (smp_a_im),
+    .smp_b_re   (smp_b_re),
+    .smp_b_im   (smp_b_im)
+  );
+
+  always @(posedge clk) begin
+    if (drop_full) begin
+      drop_full_count++;
+    end
+    if (drop_short) begin
+      drop_short_count++;
+    end
+  end
+
+  task automatic fail(input string message);
+    $display("tb_capture: FAIL %s", message);
+    errors++;
+  endtask
+
+  task automatic check_states(input logic [1:0] state0, input logic [1:0] state1, input string step);
+    if (bank0_state !== state0 || bank1_state !== state1) begin
+      fail($sformatf("%s: bank states %0d %0d, expected %0d %0d", step, bank0_state, bank1_state,
+                     state0, state1));
+    end
+  endtask
+
+  // send one burst: window up, `count` valid beats with random gaps, window down
+  task automatic send_burst(input int first_beat, input int count, input logic [7:0] id, input int gap_percent);
+    int sent;
+    sent = 0;
+    @(negedge clk);
+    burst_window = 1'b1;
+    rx_burst_id  = id;
+    while (sent < count) begin
+      if ($urandom_range(99) < gap_percent) begin
+        rx_valid = 1'b0;
+        rx_data  = {8{$urandom()}};
+      end else begin
+        rx_valid = 1'b1;
+        rx_data  = beats[first_beat + sent];
+        sent++;
+      end
+      @(negedge clk);
+      rx_burst_id = $urandom();
+    end
+    rx_valid = 1'b1;
+    rx_data  = {8{$urandom()}};
+    repeat (3) @(negedge clk);
+    rx_valid     = 1'b0;
+    burst_window = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
+  function automatic logic [15:0] scaled(input logic [7:0] value);
+    return {value[7], value, 7'd0};
+  endfunction
+
+  // run one pass on the head bank and check every sample against the burst
+  task automatic run_pass(input int first_beat, input logic expect_bank);
+    int count;
+    int timeout;
+    logic [31:0] expect_a;
+    logic [31:0] expect_b;
+    int block;
+    int t;
+    int n;
+    logic pol;
+    if (!head_full || head_bank !== expect_bank) begin
+      fail($sformatf("head bank %0d full %0d, expected bank %0d", head_bank, head_full, expect_bank));
+    end
+    @(negedge clk);
+    pass_start = 1'b1;
+    pass_bank  = head_bank;
+    @(negedge clk);
+    pass_start = 1'b0;
+    count   = 0;
+    timeout = 0;
+    while (!pass_done && timeout < 5000) begin
+      @(posedge clk);
+      timeout++;
+      if (smp_valid) begin
+        block = count / 256;
+        t     = count % 256;
+        pol   = block[0];
+        n     = 256 * (block / 2) + t;
+        expect_a = {scaled(beats[first_beat + n / 8][16 * (8 * pol + n % 8) + 8 +: 8]),
+                    scaled(beats[first_beat + n / 8][16 * (8 * pol + n % 8) +: 8])};
+        n = n + 256;
+        expect_b = {scaled(beats[first_beat + n / 8][16 * (8 * pol + n % 8) + 8 +: 8]),
+                    scaled(beats[first_beat + n / 8][16 * (8 * pol + n % 8) +: 8])};
+        if ({smp_a_im, smp_a_re} !== expect_a || {smp_b_im, smp_b_re} !== expect_b) begin
+          fail($sformatf("block %0d cycle %0d: A %h B %h, expected %h %h", block, t,
+                         {smp_a_im, smp_a_re}, {smp_b_im, smp_b_re}, expect_a, expect_b));
+        end
+        if (smp_first !== (t == 0) || smp_pol !== pol || smp_block !== 3'(block / 2)) begin
+          fail($sformatf("block %0d cycle %0d: first %0d pol %0d block %0d", block, t, smp_first,
+                         smp_pol, smp_block));
+        end
+        count++;
+      end
+    end
+    if (count != 14 * 256) begin
+      fail($sformatf("pass gave %0d samples, expected %0d", count, 14 * 256));
+    end
+    $display("tb_capture: pass on bank %0d gave %0d cycles of samples in %0d cycles", expect_bank,
+             count, timeout);
+  endtask
+
+  initial begin
+    $readmemh("tests/cases/workload/rx.hex", beats);
+
+    // hold the window high across reset release and enable
+    burst_window = 1'b1;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    enable = 1'b1;
+    repeat (5) @(negedge clk);
+    check_states(2'd0, 2'd0, "window high at enable");
+    burst_window = 1'b0;
+    repeat (3) @(negedge clk);
+
+    $display("tb_capture: two full bursts fill both banks");
+    send_burst(0, 256, 8'h10, 30);
+    check_states(2'd2, 2'd0, "first burst");
+    send_burst(256, 256, 8'h11, 0);
+    check_states(2'd2, 2'd2, "second burst");
+    if (head_burst_id !== 8'h10) begin
+      fail($sformatf("head burst id %h", head_burst_id));
+    end
+
+    $display("tb_capture: a third burst finds no free bank");
+    send_burst(0, 256, 8'h12, 10);
+    if (drop_full_count != 1) begin
+      fail($sformatf("drop_full count %0d", drop_full_count));
+    end
+
+    $display("tb_capture: read bank 0, then bank 1");
+    run_pass(0, 1'b0);
+    repeat (2) @(negedge clk);
+    check_states(2'd0, 2'd2, "after first pass");
+    if (head_burst_id !== 8'h11) begin
+      fail($sformatf("head burst id %h after first pass", head_burst_id));
+    end
+
+    $display("tb_capture: a short burst returns its bank");
+    send_burst(0, 100, 8'h13, 20);
+    check_states(2'd0, 2'd2, "short burst");
+    if (drop_short_count != 1) begin
+      fail($sformatf("drop_short count %0d", drop_short_count));
+    end
+
+    $display("tb_capture: bank 0 refills while bank 1 waits, bank 1 is still read first");
+    send_burst(512, 256, 8'h14, 5);
+    check_states(2'd2, 2'd2, "refill");
+    run_pass(256, 1'b1);
+    run_pass(512, 1'b0);
+    repeat (2) @(negedge clk);
+    check_states(2'd0, 2'd0, "all read");
+
+    $display("tb_capture: disabled capture takes no burst");
+    enable = 1'b0;
+    send_burst(0, 256, 8'h15, 0);
+    check_states(2'd0, 2'd0, "disabled");
+
+    if (errors == 0) begin
+      $display("tb_capture: PASS");
+    end else begin
+      $display("tb_capture: FAIL with %0d errors", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule

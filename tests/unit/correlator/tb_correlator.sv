@@ -1,0 +1,333 @@
+// Correlator, spectra store and estimate store unit test
+
+module tb_correlator
+  import bpp_pkg::*;
+;
+
+  logic         core_clk = 1'b0;
+  logic         reset_phase_n = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         half_clk;
+  logic [1:0]   phase;
+
+  logic         eng_valid = 1'b0;
+  logic         eng_start = 1'b0;
+  logic [4:0]   eng_tag = '0;
+  logic [63:0]  eng_word = '0;
+
+  logic         x_re;
+  logic [7:0]   x_rpair;
+  logic [63:0]  x_rdata;
+  logic         y_re;
+  logic [7:0]   y_rpair;
+  logic [63:0]  y_rdata;
+  logic         diag_we;
+  logic [7:0]   diag_pair;
+  logic [63:0]  diag_data;
+  logic         est_we;
+  logic [7:0]   est_wpair;
+  logic [319:0] est_wdata;
+  logic         est_corr_re;
+  logic [6:0]   est_corr_raddr;
+  logic [319:0] est_rdata0;
+  logic [319:0] est_rdata1;
+  logic         owner_inverter = 1'b0;
+  logic         inv_re = 1'b0;
+  logic [6:0]   inv_raddr0 = '0;
+  logic [6:0]   inv_raddr1 = '0;
+
+  logic         pre_en = 1'b0;
+  logic         pre_we = 1'b0;
+  logic [7:0]   pre_addr = '0;
+  logic [63:0]  pre_wdata = '0;
+  logic [63:0]  pre_rdata;
+  logic         ifft_start = 1'b0;
+  logic         ifft_valid;
+  logic         ifft_first;
+  logic [15:0]  ifft_a_re;
+  logic [15:0]  ifft_a_im;
+  logic [15:0]  ifft_b_re;
+  logic [15:0]  ifft_b_im;
+  logic         est_full;
+  logic         diag_done;
+  logic         busy;
+
+  logic [31:0]  preamble [512];
+  logic [63:0]  spectra [14 * 256 * 4];
+  logic [319:0] estimate [256 * 4];
+  logic [63:0]  diag [256 * 4];
+  int           errors = 0;
+  int           est_full_seen = 0;
+  int           diag_done_seen = 0;
+
+  always #5 core_clk = ~core_clk;
+
+  bpp_clocks u_clocks (
+    .core_clk      (core_clk),
+    .reset_phase_n (reset_phase_n),
+    .tap_clock_on  (1'b0),
+    .test_mode     (1'b0),
+    .half_clk      (half_clk),
+    .quarter_clk   (),
+    .tap_clk       (),
+    .phase         (phase),
+    .half_next     (),
+    .half_now      (),
+    .quarter_next  (),
+    .quarter_now   ()
+  );
+
+  bpp_spectra_store u_spectra (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .eng_valid (eng_valid),
+    .eng_start (eng_start),
+    .eng_tag   (eng_tag),
+    .eng_a_re  (eng_word[15:0]),
+    .eng_a_im  (eng_word[31:16]),
+    .eng_b_re  (eng_word[47:32]),
+    .eng_b_im  (eng_word[63:48]),
+    .diag_we   (diag_we),
+    .diag_pair (diag_pair),
+    .diag_data (diag_data),
+    .x_re      (x_re),
+    .x_rpair   (x_rpair),
+    .x_rdata   (x_rdata),
+    .y_re      (y_re),
+    .y_rpair   (y_rpair),
+    .y_rdata   (y_rdata)
+  );
+
+  bpp_correlator u_correlator (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .phase      (phase),
+    .eng_valid  (eng_valid),
+    .eng_start  (eng_start),
+    .eng_tag    (eng_tag),
+    .x_re       (x_re),
+    .x_rpair    (x_rpair),
+    .x_rdata    (x_rdata),
+    .y_re       (y_re),
+    .y_rpair    (y_rpair),
+    .y_rdata    (y_rdata),
+    .diag_we    (diag_we),
+    .diag_pair  (diag_pair),
+    .diag_data  (diag_data),
+    .est_we     (est_we),
+    .est_wpair  (est_wpair),
+    .est_wdata  (est_wdata),
+    .est_re     (est_corr_re),
+    .est_raddr  (est_corr_raddr),
+    .est_rdata0 (est_rdata0),
+    .est_rdata1 (est_rdata1),
+    .pre_en     (pre_en),
+    .pre_we     (pre_we),
+    .pre_addr   (pre_addr),
+    .pre_wdata  (pre_wdata),
+    .pre_rdata  (pre_rdata),
+    .ifft_start (ifft_start),
+    .ifft_valid (ifft_valid),
+    .ifft_first (ifft_first),
+    .ifft_a_re  (ifft_a_re),
+    .ifft_a_im  (ifft_a_im),
+    .ifft_b_re  (ifft_b_re),
+    .ifft_b_im  (ifft_b_im),
+    .est_full   (est_full),
+    .diag_done  (diag_done),
+    .busy       (busy)
+  );
+
+  bpp_estimate_store u_estimate (
+    .core_clk       (core_clk),
+    .half_clk       (half_clk),
+    .rst_n          (rst_n),
+    .owner_inverter (owner_inverter),
+    .wr_en          (est_we),
+    .wr_pair        (est_wpair),
+    .wr_data        (est_wdata),
+    .corr_re        (est_corr_re),
+    .corr_raddr     (est_corr_raddr),
+    .inv_re         (inv_re),
+    .inv_raddr0     (inv_raddr0),
+    .inv_raddr1     (inv_raddr1),
+    .rdata0         (est_rdata0),
+    .rdata1         (est_rdata1)
+  );
+
+  always @(posedge core_clk) begin
+    if (est_full) begin
+      est_full_seen++;
+    end
+    if (diag_done) begin
+      diag_done_seen++;
+    end
+  end
+
+  task automatic fail(input string message);
+    if (errors < 20) begin
+      $display("tb_correlator: FAIL %s", message);
+    end
+    errors++;
+  endtask
+
+  // write the preamble table through the loader port and read two words back
+  task automatic load_preamble(input string case_dir);
+    logic [63:0] word;
+    $readmemh({case_dir, "/preamble.hex"}, preamble);
+    for (int w = 0; w < 256; w++) begin
+      @(negedge core_clk);
+      pre_en    = 1'b1;
+      pre_we    = 1'b1;
+      pre_addr  = 8'(w);
+      pre_wdata = {preamble[2 * w + 1], preamble[2 * w]};
+    end
+    for (int w = 0; w < 256; w += 85) begin
+      @(negedge core_clk);
+      pre_en   = 1'b1;
+      pre_we   = 1'b0;
+      pre_addr = 8'(w);
+      @(negedge core_clk);
+      pre_en = 1'b0;
+      repeat (2) @(negedge core_clk);
+      word = {preamble[2 * w + 1], preamble[2 * w]};
+      if (pre_rdata !== word) begin
+        fail($sformatf("preamble word %0d read %h, expected %h", w, pre_rdata, word));
+      end
+    end
+    @(negedge core_clk);
+    pre_en = 1'b0;
+  endtask
+
+  // play the forward spectra of one burst as the engine output, X0 Y0 ... Y6
+  task automatic play_spectra(input int burst);
+    for (int block = 0; block < 14; block++) begin
+      for (int p = 0; p < 256; p++) begin
+        @(negedge core_clk);
+        eng_valid = 1'b1;
+        eng_start = (p == 0);
+        eng_tag   = {1'b0, block[0], 3'(block / 2)};
+        eng_word  = spectra[(14 * burst + block) * 256 + p];
+      end
+    end
+    @(negedge core_clk);
+    eng_valid = 1'b0;
+    eng_start = 1'b0;
+  endtask
+
+  // read every estimate address through the inverter port
+  task automatic check_estimate(input int burst);
+    logic [7:0] pair0;
+    logic [7:0] pair1;
+    owner_inverter = 1'b1;
+    for (int a = 0; a < 128; a++) begin
+      while (phase != 2'd1 && phase != 2'd3) begin
+        @(negedge core_clk);
+      end
+      inv_re     = 1'b1;
+      inv_raddr0 = 7'(a);
+      inv_raddr1 = 7'(a);
+      @(negedge core_clk);
+      @(negedge core_clk);
+      inv_re = 1'b0;
+      @(negedge core_clk);
+      @(negedge core_clk);
+      @(negedge core_clk);
+      pair0 = {7'(a), a[6]};
+      pair1 = {7'(a), ~a[6]};
+      if (est_rdata0 !== estimate[256 * burst + pair0]) begin
+        fail($sformatf("estimate pair %0d: %h, expected %h", pair0, est_rdata0, estimate[256 * burst + pair0]));
+      end
+      if (est_rdata1 !== estimate[256 * burst + pair1]) begin
+        fail($sformatf("estimate pair %0d: %h, expected %h", pair1, est_rdata1, estimate[256 * burst + pair1]));
+      end
+    end
+    owner_inverter = 1'b0;
+  endtask
+
+  // start the inverse transform input and check it against the diagonal sums
+  task automatic check_ifft_input(input int burst);
+    int n;
+    int timeout;
+    logic [63:0] word;
+    @(negedge core_clk);
+    ifft_start = 1'b1;
+    @(negedge core_clk);
+    ifft_start = 1'b0;
+    n = 0;
+    timeout = 0;
+    while (n < 256 && timeout < 400) begin
+      @(posedge core_clk);
+      timeout++;
+      if (ifft_valid) begin
+        word = diag[256 * burst + bitrev8(8'(n))];
+        if ({ifft_b_im, ifft_b_re, ifft_a_im, ifft_a_re} !== word) begin
+          fail($sformatf("inverse input %0d: %h, expected %h", n,
+                         {ifft_b_im, ifft_b_re, ifft_a_im, ifft_a_re}, word));
+        end
+        if (ifft_first !== (n == 0)) begin
+          fail($sformatf("inverse input %0d: first %0d", n, ifft_first));
+        end
+        n++;
+      end
+    end
+    if (n != 256) begin
+      fail($sformatf("inverse input gave %0d pairs", n));
+    end
+  endtask
+
+  task automatic run_burst(input string case_dir, input int burst, input int lead);
+    int timeout;
+    $display("tb_correlator: %s burst %0d, engine output starts after %0d cycles", case_dir, burst, lead);
+    repeat (lead) @(negedge core_clk);
+    est_full_seen  = 0;
+    diag_done_seen = 0;
+    play_spectra(burst);
+    timeout = 0;
+    while (diag_done_seen == 0 && timeout < 100) begin
+      @(negedge core_clk);
+      timeout++;
+    end
+    if (est_full_seen != 1 || diag_done_seen != 1) begin
+      fail($sformatf("est_full %0d diag_done %0d", est_full_seen, diag_done_seen));
+    end
+    $display("tb_correlator: diagonal done %0d cycles after the last engine output", timeout);
+    check_ifft_input(burst);
+    check_estimate(burst);
+    repeat (8) @(negedge core_clk);
+    if (busy) begin
+      fail("busy after the burst");
+    end
+  endtask
+
+  task automatic run_case(input string case_dir, input int bursts);
+    load_preamble(case_dir);
+    $readmemh({case_dir, "/spectra.hex"}, spectra);
+    $readmemh({case_dir, "/estimate.hex"}, estimate);
+    $readmemh({case_dir, "/diag.hex"}, diag);
+    for (int b = 0; b < bursts; b++) begin
+      run_burst(case_dir, b, $urandom_range(3, 0));
+    end
+  endtask
+
+  initial begin
+    repeat (3) @(negedge core_clk);
+    reset_phase_n = 1'b1;
+    repeat (9) @(negedge core_clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge core_clk);
+
+    run_case("tests/cases/workload", 4);
+    run_case("tests/cases/singular", 2);
+    run_case("tests/cases/channel", 2);
+
+    if (errors == 0) begin
+      $display("tb_correlator: PASS");
+    end else begin
+      $display("tb_correlator: FAIL with %0d errors", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
