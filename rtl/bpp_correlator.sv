@@ -56,49 +56,75 @@ module bpp_correlator
   // pipeline depth from the spectra read request to the diagonal write
   localparam int DEPTH = 11;
 
-  logic             half_next;
-  logic             y_block;
-  logic             pending;
-  logic [2:0]       pending_j;
-  logic             run;
-  logic [7:0]       run_pair;
-  logic [2:0]       run_j;
-  logic             use_old;
-  logic             last_block;
+  // One lane takes bin A and bin B of a pair in two successive cycles.
+  localparam logic ONE_LANE = (BIN_LANES == 1);
+  localparam int   LANE_W   = 32 * BIN_LANES;
 
-  logic             stage_valid [1:DEPTH];
-  logic [7:0]       stage_pair [1:DEPTH];
+  // At one lane the run reads a pair every two cycles, 2 or 3 cycles behind
+  // the Y write, while the engine writes X(j+1) one pair a cycle from 512
+  // cycles after Yj began. The read of pair q stays ahead of that write if
+  // the run has reached pair 128 when X(j+1) starts, and it is then at pair
+  // 254 or 255. The run and its pipeline have drained 526 cycles after Yj
+  // began, 242 cycles before Y(j+1). At two lanes the run keeps pace with
+  // the write and only has to have started.
+  localparam logic [7:0] X_LEAD_PAIRS = ONE_LANE ? 8'd128 : 8'd1;
 
-  logic             ifft_run;
-  logic [7:0]       ifft_count;
-  logic [3:1]       ifft_stage;
-  logic [3:1]       ifft_stage_first;
+  logic              half_next;
+  logic              y_block;
+  logic              x_block;
+  logic              pending;
+  logic [2:0]        pending_j;
+  logic              run;
+  logic [7:0]        run_pair;
+  logic              run_bin;
+  logic              pair_read;
+  logic              pair_end;
+  logic [2:0]        run_j;
+  logic              use_old;
+  logic              last_block;
 
-  logic             pre_ce_q;
-  logic             pre_we_q;
-  logic [7:0]       pre_addr_q;
-  logic [63:0]      pre_wdata_q;
-  logic             pre_ce_d;
-  logic [63:0]      pre_macro_rdata;
+  logic              stage_valid [1:DEPTH];
+  logic [7:0]        stage_pair [1:DEPTH];
+  logic [DEPTH:1]    stage_bin;
+  logic [DEPTH:1]    stage_end;
 
-  logic [63:0]      x_q;
-  logic [63:0]      x_copy_q;
-  logic [63:0]      y_q;
-  logic [63:0]      y_copy_q;
-  logic [63:0]      pre_x_high_q;
-  logic [63:0]      pre_x_low_q;
-  logic [63:0]      pre_y_high_q;
-  logic [63:0]      pre_y_low_q;
-  logic [319:0]     old_q [2];
-  logic             old_set;
-  logic             negate_x;
-  logic             negate_y;
+  logic              ifft_run;
+  logic [7:0]        ifft_count;
+  logic [3:1]        ifft_stage;
+  logic [3:1]        ifft_stage_first;
+
+  logic              pre_ce_q;
+  logic              pre_we_q;
+  logic [7:0]        pre_addr_q;
+  logic [63:0]       pre_wdata_q;
+  logic              pre_ce_d;
+  logic [63:0]       pre_macro_rdata;
+
+  logic [63:0]       x_q;
+  logic [LANE_W-1:0] x_copy_q;
+  logic [LANE_W-1:0] y_q;
+  logic [LANE_W-1:0] y_copy_q;
+  logic [LANE_W-1:0] pre_x_high_q;
+  logic [LANE_W-1:0] pre_x_low_q;
+  logic [LANE_W-1:0] pre_y_high_q;
+  logic [LANE_W-1:0] pre_y_low_q;
+  logic [319:0]      old_q [BIN_LANES];
+  logic              pair_set;
+  logic              negate_x;
+  logic              negate_y;
+
+  logic [159:0]      lane_old0 [BIN_LANES];
+  logic [159:0]      lane_old1 [BIN_LANES];
+  logic              lane_set;
+  logic [159:0]      lane_estimate [BIN_LANES];
+  logic [31:0]       lane_diag [BIN_LANES];
 
   // accumulate every Y block but the straddling one
   assign half_next = phase[0];
   assign y_block   = eng_valid & eng_start & ~eng_tag[4] & eng_tag[3] & (eng_tag[2:0] != 3'd3);
+  assign x_block   = eng_valid & eng_start & ~eng_tag[4] & ~eng_tag[3];
 
-  // start the read run on a half phase so pairs 2a and 2a+1 share an estimate read
+  // start the read run on a half phase so that estimate reads fall on half edges
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -111,7 +137,7 @@ module bpp_correlator
       end
       if (pending && half_next) begin
         run <= 1'b1;
-      end else if (run_pair == 8'd255) begin
+      end else if (run_pair == 8'd255 && pair_end) begin
         run <= 1'b0;
       end
     end
@@ -123,10 +149,26 @@ module bpp_correlator
     end
   end
 
+  // step through the bins of a pair
+  if (ONE_LANE) begin : g_bin_step
+    always_ff @(posedge clk) begin
+      if (!run) begin
+        run_bin <= 1'b0;
+      end else begin
+        run_bin <= ~run_bin;
+      end
+    end
+  end else begin : g_pair_step
+    assign run_bin = 1'b0;
+  end
+
+  assign pair_read = run & ~run_bin;
+  assign pair_end  = ~ONE_LANE | run_bin;
+
   always_ff @(posedge clk) begin
     if (!run) begin
       run_pair <= 8'd0;
-    end else begin
+    end else if (pair_end) begin
       run_pair <= run_pair + 8'd1;
     end
   end
@@ -161,6 +203,21 @@ module bpp_correlator
     end
   end
 
+  if (ONE_LANE) begin : g_bin_track
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_bin <= '0;
+      end else begin
+        stage_bin <= {stage_bin[DEPTH-1:1], run & run_bin};
+      end
+    end
+
+    assign stage_end = stage_bin;
+  end else begin : g_pair_track
+    assign stage_bin = '0;
+    assign stage_end = '1;
+  end
+
   // inverse transform input, X store pair bitrev8(n) in cycle n
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,28 +243,32 @@ module bpp_correlator
     end
   end
 
-  // spectra reads
-  assign x_re    = run | ifft_run;
+  // spectra reads, once per pair
+  assign x_re    = pair_read | ifft_run;
   assign x_rpair = ifft_run ? bitrev8(ifft_count) : run_pair;
-  assign y_re    = run;
+  assign y_re    = pair_read;
   assign y_rpair = run_pair;
 
+  // The read words stay on the store outputs for both bins of a pair, so
+  // lane b takes bin b, or at one lane bin A and then bin B.
   always_ff @(posedge clk) begin
     if (stage_valid[3] || ifft_stage[3]) begin
-      x_q <= x_rdata;
+      x_q <= {x_rdata[63:32], stage_bin[3] ? x_rdata[63:32] : x_rdata[31:0]};
     end
   end
 
   // Copy every operand so that each register drives two multipliers.
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
-      x_copy_q     <= x_rdata;
-      y_q          <= y_rdata;
-      y_copy_q     <= y_rdata;
-      pre_x_high_q <= pre_rdata;
-      pre_x_low_q  <= pre_rdata;
-      pre_y_high_q <= pre_rdata;
-      pre_y_low_q  <= pre_rdata;
+      for (int b = 0; b < BIN_LANES; b++) begin
+        x_copy_q[32 * b +: 32]     <= x_rdata[32 * (b + stage_bin[3]) +: 32];
+        y_q[32 * b +: 32]          <= y_rdata[32 * (b + stage_bin[3]) +: 32];
+        y_copy_q[32 * b +: 32]     <= y_rdata[32 * (b + stage_bin[3]) +: 32];
+        pre_x_high_q[32 * b +: 32] <= pre_rdata[32 * (b + stage_bin[3]) +: 32];
+        pre_x_low_q[32 * b +: 32]  <= pre_rdata[32 * (b + stage_bin[3]) +: 32];
+        pre_y_high_q[32 * b +: 32] <= pre_rdata[32 * (b + stage_bin[3]) +: 32];
+        pre_y_low_q[32 * b +: 32]  <= pre_rdata[32 * (b + stage_bin[3]) +: 32];
+      end
     end
   end
 
@@ -223,7 +284,7 @@ module bpp_correlator
       pre_we_q <= 1'b0;
       pre_ce_d <= 1'b0;
     end else begin
-      pre_ce_q <= pre_en | run;
+      pre_ce_q <= pre_en | pair_read;
       pre_we_q <= pre_en & pre_we;
       pre_ce_d <= pre_ce_q & ~pre_we_q;
     end
@@ -253,10 +314,13 @@ module bpp_correlator
     end
   end
 
-  // estimate read of pairs 2a and 2a+1, asserted in the core cycle before a half edge
+  // Read the estimate in the core cycle before a half edge: pairs 2a and 2a+1
+  // together at two lanes, or each pair once at one lane.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_re <= 1'b0;
+    end else if (ONE_LANE) begin
+      est_re <= stage_valid[2] & ~stage_bin[2] & use_old;
     end else begin
       est_re <= stage_valid[2] & ~stage_pair[2][0] & use_old;
     end
@@ -268,22 +332,40 @@ module bpp_correlator
     end
   end
 
-  // take the estimate one core cycle after the half edge that read it
-  always_ff @(posedge clk) begin
-    if (stage_valid[6] && !stage_pair[6][0] && use_old) begin
-      old_q[0] <= est_rdata0;
-      old_q[1] <= est_rdata1;
-    end
-  end
-
   // pair p sits in set p[0] xor p[7]
-  assign old_set = stage_pair[6][0] ^ stage_pair[6][7];
+  assign pair_set = stage_pair[6][0] ^ stage_pair[6][7];
+
+  // take the estimate one core cycle after the half edge that read it
+  if (ONE_LANE) begin : g_old_one
+    always_ff @(posedge clk) begin
+      if (stage_valid[6] && !stage_bin[6] && use_old) begin
+        old_q[0] <= pair_set ? est_rdata1 : est_rdata0;
+      end
+    end
+
+    assign lane_old0[0] = old_q[0][159:0];
+    assign lane_old1[0] = old_q[0][319:160];
+    assign lane_set     = stage_bin[6];
+  end else begin : g_old_two
+    always_ff @(posedge clk) begin
+      if (stage_valid[6] && !stage_pair[6][0] && use_old) begin
+        old_q[0] <= est_rdata0;
+        old_q[1] <= est_rdata1;
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_lane_old
+      assign lane_old0[b] = old_q[0][160 * b +: 160];
+      assign lane_old1[b] = old_q[1][160 * b +: 160];
+    end
+    assign lane_set = pair_set;
+  end
 
   // reference sign: (-1)^(j*k) for both, and negative Y reference after the straddle
   assign negate_x = run_j[0] & stage_pair[6][7];
   assign negate_y = negate_x ^ run_j[2];
 
-  for (genvar b = 0; b < 2; b++) begin : g_bin
+  for (genvar b = 0; b < BIN_LANES; b++) begin : g_bin
     bpp_correlator_bin u_bin (
       .clk           (clk),
       .product_en    (stage_valid[4]),
@@ -300,21 +382,45 @@ module bpp_correlator
       .negate_x      (negate_x),
       .negate_y      (negate_y),
       .use_old       (use_old),
-      .old_set       (old_set),
+      .old_set       (lane_set),
       .accum_en      (stage_valid[7]),
-      .old0          (old_q[0][160 * b +: 160]),
-      .old1          (old_q[1][160 * b +: 160]),
+      .old0          (lane_old0[b]),
+      .old1          (lane_old1[b]),
       .diag_sum_en   (stage_valid[8] & last_block),
       .diag_round_en (stage_valid[9] & last_block),
-      .estimate      (est_wdata[160 * b +: 160]),
-      .diag          (diag_data[32 * b +: 32])
+      .estimate      (lane_estimate[b]),
+      .diag          (lane_diag[b])
     );
   end
 
+  // Hold bin A at one lane, so that each pair is written whole after bin B.
+  if (ONE_LANE) begin : g_write_one
+    logic [159:0] estimate_held;
+    logic [31:0]  diag_held;
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[8] && !stage_bin[8]) begin
+        estimate_held <= lane_estimate[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[10] && !stage_bin[10] && last_block) begin
+        diag_held <= lane_diag[0];
+      end
+    end
+
+    assign est_wdata = {lane_estimate[0], estimate_held};
+    assign diag_data = {lane_diag[0], diag_held};
+  end else begin : g_write_two
+    assign est_wdata = {lane_estimate[1], lane_estimate[0]};
+    assign diag_data = {lane_diag[1], lane_diag[0]};
+  end
+
   // estimate write, then diagonal write in the last block
-  assign est_we    = stage_valid[8];
+  assign est_we    = stage_valid[8] & stage_end[8];
   assign est_wpair = stage_pair[8];
-  assign diag_we   = stage_valid[10] & last_block;
+  assign diag_we   = stage_valid[10] & stage_end[10] & last_block;
   assign diag_pair = stage_pair[10];
 
   // report once the last write has reached its macro
@@ -323,8 +429,8 @@ module bpp_correlator
       est_full  <= 1'b0;
       diag_done <= 1'b0;
     end else begin
-      est_full  <= stage_valid[9] & (stage_pair[9] == 8'd255) & last_block;
-      diag_done <= stage_valid[11] & (stage_pair[11] == 8'd255) & last_block;
+      est_full  <= stage_valid[9] & stage_end[9] & (stage_pair[9] == 8'd255) & last_block;
+      diag_done <= stage_valid[11] & stage_end[11] & (stage_pair[11] == 8'd255) & last_block;
     end
   end
 
@@ -335,8 +441,9 @@ module bpp_correlator
     end
   end
 
-  // interlock checks
-  assert property (@(posedge clk) disable iff (!rst_n) y_block |-> !pending && !run);
+  // interlock checks, a Y block only after the previous run has drained
+  assert property (@(posedge clk) disable iff (!rst_n) y_block |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n) x_block && run |-> run_pair >= X_LEAD_PAIRS);
   assert property (@(posedge clk) disable iff (!rst_n) ifft_start |-> !ifft_run && !run);
   assert property (@(posedge clk) disable iff (!rst_n) est_re |-> half_next);
 

@@ -7,7 +7,7 @@ module bpp_estimate_store (
 
   input  logic         owner_inverter,
 
-  // correlator write, one pair per core cycle
+  // correlator write, whole pairs, at most one per core cycle
   input  logic         wr_en,
   input  logic [7:0]   wr_pair,
   input  logic [319:0] wr_data,

@@ -43,8 +43,11 @@ module bpp_peak
 
   // component c = 2 * lane + (0 re, 1 im)
   logic [15:0]        component [4];
+  logic [15:0]        component_copy [4];
   logic signed [7:0]  high [4];
   logic signed [8:0]  low [4];
+  logic signed [7:0]  high_copy [4];
+  logic signed [8:0]  low_copy [4];
   logic signed [15:0] high_high [4];
   logic signed [16:0] high_low [4];
   logic [15:0]        low_low [4];
@@ -95,21 +98,28 @@ module bpp_peak
     end
   end
 
-  // register the samples of both lanes
+  // Register the samples of both lanes twice, so that the cross product
+  // has its own copy and no register drives all three products.
   always_ff @(posedge clk) begin
     if (inverse) begin
-      component[0] <= eng_a_re;
-      component[1] <= eng_a_im;
-      component[2] <= eng_b_re;
-      component[3] <= eng_b_im;
+      component[0]      <= eng_a_re;
+      component[1]      <= eng_a_im;
+      component[2]      <= eng_b_re;
+      component[3]      <= eng_b_im;
+      component_copy[0] <= eng_a_re;
+      component_copy[1] <= eng_a_im;
+      component_copy[2] <= eng_b_re;
+      component_copy[3] <= eng_b_im;
     end
   end
 
   // squares from 8-bit halves: v^2 = h^2 * 2^16 + h * l * 2^9 + l^2
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      high[c] = component[c][15:8];
-      low[c]  = {1'b0, component[c][7:0]};
+      high[c]      = component[c][15:8];
+      low[c]       = {1'b0, component[c][7:0]};
+      high_copy[c] = component_copy[c][15:8];
+      low_copy[c]  = {1'b0, component_copy[c][7:0]};
     end
   end
 
@@ -117,7 +127,7 @@ module bpp_peak
     if (stage_valid[1]) begin
       for (int c = 0; c < 4; c++) begin
         high_high[c] <= high[c] * high[c];
-        high_low[c]  <= high[c] * low[c];
+        high_low[c]  <= high_copy[c] * low_copy[c];
         low_low[c]   <= low[c][7:0] * low[c][7:0];
       end
     end

@@ -1,6 +1,8 @@
 // Sample store
 
-module bpp_sample_store (
+module bpp_sample_store
+  import bpp_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -24,16 +26,20 @@ module bpp_sample_store (
   output logic [15:0]  smp_b_im
 );
 
-  // 14 blocks of 32 groups, each group is eight cycles and two reads
-  localparam logic [8:0] LAST_GROUP = 9'd448;
+  // Each block is 32 groups of eight cycles and two reads. At one lane
+  // every block pair Xj, Yj is followed by 32 idle groups, so that a pair
+  // starts every 768 cycles while the correlator takes 512 cycles per Y block.
+  localparam logic [6:0] PAIR_SLOTS = (BIN_LANES == 1) ? 7'd96 : 7'd64;
 
   logic         running;
   logic         read_bank;
+  logic [2:0]   fetch_j;
+  logic [6:0]   fetch_slot;
+  logic         final_slot;
   logic [8:0]   fetch_group;
   logic [2:0]   step;
   logic         fetching;
   logic         rd_cmd;
-  logic [2:0]   fetch_j;
   logic [7:0]   rd_addr;
 
   logic         bank_ce [2];
@@ -50,34 +56,46 @@ module bpp_sample_store (
   logic         stream_on;
   logic [8:0]   out_group;
 
-  // read sequence
+  // read sequence, one slot of eight cycles per group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running     <= 1'b0;
-      read_bank   <= 1'b0;
-      fetch_group <= 9'd0;
-      step        <= 3'd0;
+      running    <= 1'b0;
+      read_bank  <= 1'b0;
+      fetch_j    <= 3'd0;
+      fetch_slot <= 7'd0;
+      final_slot <= 1'b0;
+      step       <= 3'd0;
     end else if (pass_start) begin
-      running     <= 1'b1;
-      read_bank   <= pass_bank;
-      fetch_group <= 9'd0;
-      step        <= 3'd0;
+      running    <= 1'b1;
+      read_bank  <= pass_bank;
+      fetch_j    <= 3'd0;
+      fetch_slot <= 7'd0;
+      final_slot <= 1'b0;
+      step       <= 3'd0;
     end else if (running) begin
       step <= step + 3'd1;
       if (step == 3'd7) begin
-        fetch_group <= fetch_group + 9'd1;
-        if (fetch_group == LAST_GROUP) begin
+        if (final_slot) begin
           running <= 1'b0;
+        end
+        final_slot <= (fetch_j == 3'd6) & (fetch_slot == 7'd63);
+        if (fetch_slot == PAIR_SLOTS - 7'd1) begin
+          fetch_slot <= 7'd0;
+          fetch_j    <= fetch_j + 3'd1;
+        end else begin
+          fetch_slot <= fetch_slot + 7'd1;
         end
       end
     end
   end
 
+  // The slot after the last group of Y6 only streams that group out.
+  assign fetching    = running & ~fetch_slot[6] & ~final_slot;
+  assign fetch_group = {fetch_j, fetch_slot[5:0]};
+
   // word A at step 0, word B one block later at step 1
-  assign fetching = running & (fetch_group != LAST_GROUP);
-  assign rd_cmd   = fetching & (step[2:1] == 2'd0);
-  assign fetch_j  = fetch_group[8:6];
-  assign rd_addr  = step[0] ? {fetch_j + 3'd1, fetch_group[4:0]} : {fetch_j, fetch_group[4:0]};
+  assign rd_cmd  = fetching & (step[2:1] == 2'd0);
+  assign rd_addr = step[0] ? {fetch_j + 3'd1, fetch_slot[4:0]} : {fetch_j, fetch_slot[4:0]};
 
   // register in front of each bank
   always_ff @(posedge clk) begin
@@ -129,7 +147,7 @@ module bpp_sample_store (
   end
 
   // select the polarization of the group
-  assign pol_word = fetch_group[5] ? rdata_q[read_bank][255:128] : rdata_q[read_bank][127:0];
+  assign pol_word = fetch_slot[5] ? rdata_q[read_bank][255:128] : rdata_q[read_bank][127:0];
 
   always_ff @(posedge clk) begin
     if (fetching && step == 3'd3) begin
@@ -139,7 +157,7 @@ module bpp_sample_store (
 
   // load a group at step 7, shift one sample a cycle otherwise
   always_ff @(posedge clk) begin
-    if (running && step == 3'd7 && fetch_group != LAST_GROUP) begin
+    if (fetching && step == 3'd7) begin
       cur_a     <= next_a;
       cur_b     <= pol_word;
       out_group <= fetch_group;
@@ -155,9 +173,9 @@ module bpp_sample_store (
       pass_done <= 1'b0;
     end else begin
       if (running && step == 3'd7) begin
-        stream_on <= (fetch_group != LAST_GROUP);
+        stream_on <= fetching;
       end
-      pass_done <= running & (step == 3'd7) & (fetch_group == LAST_GROUP);
+      pass_done <= running & (step == 3'd7) & final_slot;
     end
   end
 

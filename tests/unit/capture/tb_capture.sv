@@ -1,6 +1,8 @@
 // Capture and sample store unit test
 
-module tb_capture;
+module tb_capture
+  import bpp_pkg::*;
+;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -147,6 +149,8 @@ module tb_capture;
     int t;
     int n;
     logic pol;
+    int block_start [14];
+    int expect_start;
     if (!head_full || head_bank !== expect_bank) begin
       fail($sformatf("head bank %0d full %0d, expected bank %0d", head_bank, head_full, expect_bank));
     end
@@ -157,7 +161,7 @@ module tb_capture;
     pass_start = 1'b0;
     count   = 0;
     timeout = 0;
-    while (!pass_done && timeout < 5000) begin
+    while (!pass_done && timeout < 8000) begin
       @(posedge clk);
       timeout++;
       if (smp_valid) begin
@@ -178,14 +182,28 @@ module tb_capture;
           fail($sformatf("block %0d cycle %0d: first %0d pol %0d block %0d", block, t, smp_first,
                          smp_pol, smp_block));
         end
+        if (t == 0) begin
+          block_start[block] = timeout;
+        end
         count++;
       end
     end
     if (count != 14 * 256) begin
       fail($sformatf("pass gave %0d samples, expected %0d", count, 14 * 256));
     end
-    $display("tb_capture: pass on bank %0d gave %0d cycles of samples in %0d cycles", expect_bank,
-             count, timeout);
+
+    // check the pace: Y right after X, a block pair every 768 cycles at one lane
+    for (int block = 1; block < 14 && count == 14 * 256; block++) begin
+      expect_start = block_start[block - 1] + 256;
+      if (block % 2 == 0 && BIN_LANES == 1) begin
+        expect_start += 256;
+      end
+      if (block_start[block] != expect_start) begin
+        fail($sformatf("block %0d starts at cycle %0d, expected %0d", block, block_start[block], expect_start));
+      end
+    end
+    $display("tb_capture: pass on bank %0d gave %0d cycles of samples in %0d cycles, Y6 from cycle %0d",
+             expect_bank, count, timeout, block_start[13]);
   endtask
 
   initial begin

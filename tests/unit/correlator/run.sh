@@ -8,11 +8,23 @@ threads=${THREADS:-4}
 mkdir -p "$build"
 cd "$root"
 
+# BIN_LANES=1 or 2 builds against a copy of the package with that size
+package=rtl/bpp_pkg.sv
+if [ -n "${BIN_LANES:-}" ]; then
+  package=$build/bpp_pkg.sv
+  sed "s/parameter int BIN_LANES = [0-9]*;/parameter int BIN_LANES = $BIN_LANES;/" rtl/bpp_pkg.sv > "$package"
+  grep -q "parameter int BIN_LANES = $BIN_LANES;" "$package" || {
+    echo "cannot set BIN_LANES in a copy of the package"
+    exit 1
+  }
+  echo "== package with BIN_LANES = $BIN_LANES"
+fi
+
 echo "== build with Verilator"
 verilator --binary --timing --assert -j "$threads" \
   -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   --top-module tb_correlator -Mdir "$build/obj" \
-  rtl/bpp_pkg.sv sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/cells/ICGx2_ASAP7_75t_L.v \
+  "$package" sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/cells/ICGx2_ASAP7_75t_L.v \
   rtl/bpp_sram_sp_256x64.sv rtl/bpp_sram_tp_128x64.sv rtl/bpp_clock_gate.sv rtl/bpp_clocks.sv \
   rtl/bpp_spectra_store.sv rtl/bpp_correlator_bin.sv rtl/bpp_correlator.sv rtl/bpp_estimate_store.sv \
   tests/unit/correlator/tb_correlator.sv > "$build/verilator.log" 2>&1 || {
@@ -21,5 +33,5 @@ verilator --binary --timing --assert -j "$threads" \
   }
 
 echo "== simulate"
-"$build/obj/Vtb_correlator" +verilator+seed+${SEED:-1} | tee "$build/sim.log"
+"$build/obj/Vtb_correlator" +verilator+seed+${SEED:-1} "$@" | tee "$build/sim.log"
 grep -q "tb_correlator: PASS" "$build/sim.log"

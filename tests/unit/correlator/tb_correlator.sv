@@ -57,6 +57,7 @@ module tb_correlator
   logic [319:0] estimate [256 * 4];
   logic [63:0]  diag [256 * 4];
   int           errors = 0;
+  int           pair_gap = 0;
   int           est_full_seen = 0;
   int           diag_done_seen = 0;
 
@@ -199,7 +200,8 @@ module tb_correlator
     pre_en = 1'b0;
   endtask
 
-  // play the forward spectra of one burst as the engine output, X0 Y0 ... Y6
+  // play the forward spectra of one burst as the engine output, X0 Y0 ... Y6,
+  // with the idle cycles that the engine input has after each Y block
   task automatic play_spectra(input int burst);
     for (int block = 0; block < 14; block++) begin
       for (int p = 0; p < 256; p++) begin
@@ -208,6 +210,14 @@ module tb_correlator
         eng_start = (p == 0);
         eng_tag   = {1'b0, block[0], 3'(block / 2)};
         eng_word  = spectra[(14 * burst + block) * 256 + p];
+      end
+      if (block % 2 == 1 && block < 13) begin
+        for (int t = 0; t < pair_gap; t++) begin
+          @(negedge core_clk);
+          eng_valid = 1'b0;
+          eng_start = 1'b0;
+          eng_word  = {4{16'(t)}};
+        end
       end
     end
     @(negedge core_clk);
@@ -284,7 +294,7 @@ module tb_correlator
     diag_done_seen = 0;
     play_spectra(burst);
     timeout = 0;
-    while (diag_done_seen == 0 && timeout < 100) begin
+    while (diag_done_seen == 0 && timeout < 600) begin
       @(negedge core_clk);
       timeout++;
     end
@@ -311,6 +321,11 @@ module tb_correlator
   endtask
 
   initial begin
+    // A block pair starts every 768 cycles at one lane and every 512 at two.
+    pair_gap = (BIN_LANES == 1) ? 256 : 0;
+    void'($value$plusargs("pair_gap=%d", pair_gap));
+    $display("tb_correlator: %0d bin lanes, %0d idle cycles after each Y block", BIN_LANES, pair_gap);
+
     repeat (3) @(negedge core_clk);
     reset_phase_n = 1'b1;
     repeat (9) @(negedge core_clk);
