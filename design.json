@@ -72,13 +72,15 @@
       "+test=ideal",
       "+test=workload",
       "+test=taps",
+      "+test=taps +seed=2",
       "+test=singular",
       "+test=ahb",
       "+test=drops",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=reset_min"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bpp_model.py",
