@@ -31,8 +31,8 @@ First review
      - high
      - The delay lines are clocked while any block is in flight, and the last
        block of each pass is pushed out with bubbles.
-     - test=idle, with the timing result and all 256 tap words checked
-       against the model
+     - test=ideal, one burst on an idle block with the timing result and all
+       256 tap words checked against the model
    * - DR-02
      - With ``tap_ready`` registered at the pin, ready = 1, 0, 1, 1 loses one
        word and sends the next twice. On AHB, ``hreadyout`` in the first data
@@ -41,8 +41,9 @@ First review
      - high
      - ``tap_ready``, ``hsel``, ``htrans`` and ``hready`` reach the registers
        they control in the same cycle. The outputs stay registered.
-     - test=taps with random ``tap_ready``, test=ahb with back-to-back
-       transfers, wait states and ERROR responses under a protocol monitor
+     - test=taps with random ``tap_ready`` for the tap port, and test=ahb with
+       back-to-back transfers, wait states from a second slave, BUSY cycles
+       and ERROR responses under a protocol monitor for the AHB side
    * - DR-03
      - The equalizer has only the core clock and cannot tell which core edge
        is a quarter edge, so it either mixes bits or takes each word four
@@ -51,7 +52,8 @@ First review
      - The block forwards the quarter clock as ``tap_clk``, and the tap port
        is timed against it at the pin.
      - sign-off timing of the tap port in func at both corners, crossing
-       report
+       report, and every testbench run, which samples the tap port on
+       ``tap_clk``
    * - DR-04
      - The table macros have no write mask. Writing the two halves of a word
        separately keeps only the last one. At B = 1 the second bin of a tap
@@ -60,8 +62,9 @@ First review
      - The loader holds the low half and writes the whole word with the high
        half, in the order the interface guide states. At B = 1 the tap buffer
        holds the even bin in a register.
-     - test=ahb, which loads and reads back both tables, and test=idle, whose
-       results depend on every table word
+     - test=ahb, which loads and reads back both tables and checks the order
+       of the halves, and test=ideal, whose results depend on every table
+       word
    * - DR-05
      - The host clears enable just after a capture and writes the preamble
        table while the correlator still reads it every cycle. A read or the
@@ -69,7 +72,9 @@ First review
      - high
      - Clearing enable stops new captures only. Table accesses are accepted
        only while disabled and idle, and get ERROR otherwise.
-     - test=disable
+     - test=ideal, which clears enable with a burst in flight and tries table
+       accesses until the block is idle, and test=ahb, with table accesses
+       while enabled
    * - DR-06
      - The first tap words leave before the peak search of the same burst has
        ended, and a long ``tap_ready`` stall lets the next burst's result
@@ -78,8 +83,8 @@ First review
      - A timing hand-off register with a full and a free state. The tap port
        starts only when it is full and frees it after word 255, and the next
        peak search waits while it is full.
-     - test=taps, with a stall of 5,000 cycles in mid-burst and
-       ``tap_timing`` checked constant and against the model
+     - test=taps, with a stall of 5,000 core cycles at word 128 while the next
+       burst waits, and ``tap_timing`` checked constant and against the model
    * - DR-07
      - A window that falls at beat 100 leaves its bank marked busy for ever.
        Two short bursts lock both banks, and every later burst is dropped
@@ -87,8 +92,8 @@ First review
      - high
      - Each bank is free, filling or full, and a short burst returns it to
        free.
-     - test=short, with two short bursts followed by a full one and the drop
-       counts checked
+     - test=drops, with two short bursts followed by a full one and STATUS
+       and the drop counts checked
    * - DR-08
      - ``burst_window`` rises 40 cycles before reset ends. The strobe's
        registers reset to 0, so capture sees a rise just after release and
@@ -96,8 +101,8 @@ First review
      - medium
      - The strobe's previous-value register resets to 1 and is held at 1
        while disabled, so capture arms only on a rise it has seen.
-     - test=window, with reset release and enable at several points inside a
-       window
+     - test=drops, with a window already high at reset release and at enable
+       after 0, 80 and 300 cycles
    * - DR-09
      - In shift, ``test_mode`` holds the clock gates' test enable at 1, and
        the timer passes no edge through them. The flow leaves the registers
@@ -167,14 +172,15 @@ architecture and is part of the specification.
      - The preamble repeats every 512 samples on X, and on Y with its sign
        inverted in the second half. The references carry the overlap sign
        (-1)^(jk), and block 3, which straddles the change, is left out.
-     - test=idle and test=singular, and the model's identity check
+     - test=ideal and test=singular, and the model's identity check
    * - R2-2
      - After a dropped burst the equalizer pairs taps with the wrong burst,
        because nothing names the burst they belong to.
      - high
      - ``rx_burst_id`` is taken in the first cycle of the window and returned
        as ``timing_burst_id`` and ``tap_burst_id``.
-     - test=ids
+     - test=drops, with the third of four windows dropped, and every run,
+       which checks both burst ids of every result
    * - R2-3
      - While the block is in reset the equalizer can take a stale tap word,
        and the forwarded clock can run at the core rate while the phase
@@ -183,15 +189,22 @@ architecture and is part of the specification.
      - ``tap_clk`` has its own gate, whose enable is cleared asynchronously
        as soon as the core reset asserts. It opens only after quarter edges
        have cleared ``tap_valid``.
-     - test=resets and test=reset_min
+     - test=core_reset, with core resets during capture, the forward pass and
+       the tap drain in each core cycle of a ``tap_clk`` period, and
+       test=reset_min
    * - R2-4
      - A reset of one side of the bridge flips its toggle, which the other
        side can take for a request or an acknowledge.
      - high
      - The toggles cross through 4-stage synchronizers and the reset
        indications through 2-stage ones, so each side learns of the other's
-       reset first and follows its toggle meanwhile.
-     - test=reset_min and the bridge unit bench
+       reset first and follows its toggle meanwhile. ``hresetn`` is held for
+       at least 2 hclk cycles, so that an acknowledge already under way is
+       absorbed before the first new request.
+     - test=reset_min, test=core_reset and test=ahb_reset, with each reset
+       under an access and an access in the first cycle after it, and the
+       bridge and AHB unit benches, which reset either side at 80 offsets
+       into an access with synchronizers that resolve at random
    * - R2-5
      - Idle is reported while a finished estimate still waits for the
        inverter, so a table write is accepted under a burst in flight.
@@ -199,12 +212,13 @@ architecture and is part of the specification.
      - Idle requires every bank, the estimate store, the tap buffer and the
        hand-off register free and every pipeline empty. Table accesses use
        that definition.
-     - test=disable
+     - test=ideal, which fails if STATUS.idle rises before the burst's
+       results have left or a table access gets OKAY while busy
    * - R2-6
      - The estimate store cannot supply the inverter with the two bin pairs it
        needs per step, because with the mapping p mod 2 both lie in one set.
      - high
      - Pair p goes to set p[0] xor p[7], and each set has its own read
        address.
-     - test=idle, all 256 tap words against the model, and the inverter's
+     - test=ideal, all 256 tap words against the model, and the inverter's
        throughput in test=workload

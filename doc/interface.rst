@@ -346,8 +346,8 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4250_5002
-     - 0x4250_5000 plus ``BIN_LANES``
+     - 0x4250_5001
+     - 0x4250_5000 plus ``BIN_LANES``, which is 1
    * - 0x0004
      - CTRL
      - RW
@@ -407,9 +407,9 @@ Bits not listed read 0, and writes to them are ignored. The counters wrap.
      - Timing hand-off register full
 
 Clearing CTRL.enable stops the block from taking new bursts. Bursts in flight
-finish, and STATUS.idle goes high when they have. A write to TAP_GAIN takes
-effect from the next inverter pass, and a pass under way keeps the value it
-started with.
+finish, and STATUS.idle goes high when they have. Each inverter pass latches
+TAP_GAIN when it starts and keeps that value to its end, so a write to
+TAP_GAIN takes effect from the next pass.
 
 Tables
 ------
@@ -476,9 +476,16 @@ effect, except as noted for resets.
    * - Any access while the core domain is in reset
      - ERROR
    * - Access under way when ``core_rst_n`` asserts
-     - ERROR. A table write may still have been done.
+     - OKAY within 4 hclk edges, or ERROR (see below)
    * - Access under way when ``hresetn`` asserts
      - None. The access may or may not take effect.
+
+An access under way when ``core_rst_n`` falls may or may not have been
+carried out. OKAY only ever follows a completed access. The access may still
+complete with OKAY within 4 hclk edges of the fall of ``core_rst_n``, which
+are the 2-stage synchronizer of the core's reset and the response register,
+and after that it gets ERROR. A register write that completed is then undone by the reset, but a
+completed table write stays in the table.
 
 Shared resources
 ================
@@ -509,7 +516,7 @@ follows.
        completes. Wait for STATUS.idle before touching the tables.
    * - TAP_GAIN
      - Write, inverter pass
-     - The pass uses the value it started with.
+     - The pass uses the value that it latched when it started.
    * - Counters, STATUS
      - Read, update in the same cycle
      - Order is free. The read returns the value before or after the update.
@@ -544,8 +551,22 @@ follows.
 Reset at the ports
 ==================
 
-The two resets are independent. The block's reset lengths and internal
-sequence are given in the specification, section Resets.
+The two resets are independent. Hold each low for at least its minimum
+length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum low
+   * - ``core_rst_n``
+     - 4 core cycles
+   * - ``hresetn``
+     - 2 hclk cycles
+
+The specification derives both lengths and gives the internal sequence, in
+its section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +592,11 @@ sequence are given in the specification, section Resets.
      - Ignored
      - Not affected
    * - AHB
-     - Every access that needs the core gets ERROR
-     - No transfer takes effect, and ``hresp`` stays OKAY
+     - Every access that needs the core gets ERROR, except one under way at
+       the fall (see Error responses)
+     - The master must drive IDLE while ``hresetn`` is low, and
+       ``hreadyout`` is high with ``hresp`` OKAY. A transfer started after
+       the rise waits (see below).
 
 After a core reset, CTRL.enable is 0, so the block takes no burst until you
 set it, and a window that is already high then is not taken. The core side is
@@ -582,9 +606,11 @@ side sees it within 3 more hclk cycles, so accesses are served again from
 release, and the first tap word of a new burst follows after a full pass.
 
 The AHB side leaves reset on the second rising edge of ``hclk`` after
-``hresetn`` rises. A transfer may start in the first cycle after the rise. The
-slave holds it with ``hreadyout`` low until the bridge can send it, which adds
-a few wait states to that first access.
+``hresetn`` rises. The slave accepts a transfer in the first cycle after the
+rise and holds it with ``hreadyout`` low until its own reset synchronizer
+releases, which adds a few wait states to that first access. A transfer on
+the bus at the first ``hclk`` edge of a reset is dropped without a response,
+as the master is then in reset too.
 
 Integration notes
 =================
@@ -602,9 +628,8 @@ registers from the same clock.
 Resets
 ------
 
-Hold each reset low for at least its minimum length, which the specification
-gives under Resets. Either may be asserted at any time, alone or with the
-other, and both are released through synchronizers inside the block. Release
+Hold each reset low for at least its minimum length (see Reset at the
+ports). Either may be asserted at any time, alone or with the other, and both are released through synchronizers inside the block. Release
 ``hresetn`` just after a rising edge of ``hclk``, as AHB requires, so that
 the block's synchronizer and the bus master leave reset on the same edges.
 

@@ -11,14 +11,53 @@ rotated by a dispersion phasor, to the payload equalizer as taps. A host loads
 the reference tables and reads status over an AHB-Lite slave.
 
 The block is one flat level, ``bpp``, in ASAP7 at 1.35 GHz at the slow corner
-(SS, 0.63 V, 100 C). It holds about 80,000 placed cells (estimate) and 27 SRAM
-macros. Its ports, registers and table formats are given in the Bauchite-BPP
-interface guide. This document gives the function, the arithmetic, the
-schedule and the physical plan. You need both to write a model of the block.
+(SS, 0.63 V, 100 C), with 27 SRAM macros. Its ports, registers and table
+formats are given in the Bauchite-BPP interface guide. This document gives the
+function, the arithmetic, the schedule and the physical plan. You need both to
+write a model of the block.
+
+Sizing
+======
 
 The sizing parameter ``BIN_LANES`` (B) in ``bpp_pkg`` sets the number of
-frequency bins handled per cycle. The block is built and signed off with
-B = 2. The requirement accepts B = 1, which doubles every cycle count below.
+frequency bins that the correlator and the inverter handle per cycle. The
+requirement allows B = 1 or 2. The block is built and signed off with B = 1.
+
+The first synthesis at B = 2 (740.7 ps, synthesis's own area estimate, runs/)
+gave 138,991 cells, 31,516 registers and 34,622 um² of cells and macros. That
+is far above the planned size of about 80,000 placed cells and above the
+roughly 110,000 synthesized cells that the sign-off machine holds in one flat
+level. The units scale with B as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Synthesized cells
+     - B = 2
+     - B = 1
+   * - Engine
+     - about 43,000
+     - about 43,000
+   * - Correlator (area-only synthesis of the unit)
+     - about 19,600
+     - about 11,300
+   * - Inverter lanes
+     - about 51,000
+     - about 25,500 (one lane)
+   * - Whole block
+     - 138,991
+     - about 105,000 (estimate)
+
+The B = 1 total is the first synthesis less the correlator's saving and one
+inverter lane. The engine does not shrink, because a single-path 512-point
+engine needs the same delay lines and the same seven twiddle multipliers as
+the two-path one. It therefore keeps its two paths at both values of B.
+
+B = 1 is the value nearest the planned size and within the machine's limit.
+The planned size is corrected to the B = 1 figure, and no function is added or
+removed. The first cell count at B = 1, with the one-lane inverter, is
+recorded in runs/, and the floorplan is sized from it.
 
 Units
 =====
@@ -41,13 +80,14 @@ order in the floorplan. Each is one module, ``bpp_<unit>``.
      - Two banks of four single-port macros, one preamble per bank
    * - ``fft``
      - core
-     - Shared streaming 512-point FFT and IFFT, B bins per cycle
+     - Shared streaming 512-point FFT and IFFT, two bins per cycle
    * - ``spectra_store``
      - core
      - X and Y spectra of the current block pair, and the diagonal sums
    * - ``correlator``
      - core, half
-     - Reference products and accumulation of the channel estimate
+     - Reference products and accumulation of the channel estimate, B bins
+       per cycle
    * - ``estimate_store``
      - core write, half read
      - Per-bin 2x2 channel estimate
@@ -56,7 +96,8 @@ order in the floorplan. Each is one module, ``bpp_<unit>``.
      - Magnitude and running maximum of the IFFT output, timing result
    * - ``inverter``
      - half
-     - B lanes of 2x2 inversion times the dispersion phasor
+     - B lanes of 2x2 inversion times the dispersion phasor, one bin per lane
+       and half cycle
    * - ``tap_buffer``
      - half
      - 256 tap words of one burst
@@ -113,9 +154,13 @@ A forward pass starts on a full bank (the older one if both are full) and a
 free estimate store. The engine reads seven 512-sample blocks per
 polarization with 50% overlap and transforms them in the order X0 Y0 X1 Y1
 ... X6 Y6. Block j covers samples 256j to 256j+511. Each block enters the
-engine in 256 consecutive cycles. The engine's delay lines are clocked while
-any block is in flight, not while input is valid, so the last block of a pass
-is pushed out with bubbles. The bank is freed once block Y6 has been read.
+engine in 256 consecutive cycles, two samples per cycle. At B = 2 the blocks
+follow each other without a gap. At B = 1 the sample store paces each block
+pair Xj, Yj to 768 cycles: 256 for Xj, 256 for Yj and 256 idle, because the
+correlator then takes 512 cycles per Y block (see Spectra store). The
+engine's delay lines are clocked while any block is in flight, not while
+input is valid, so the last block of a pass is pushed out with bubbles. The
+bank is freed once block Y6 has been read.
 
 Spectrum Xj is written to the X store while block Xj leaves the engine, and Yj
 to the Y store while block Yj leaves it.
@@ -123,10 +168,17 @@ to the Y store while block Yj leaves it.
 Correlation and channel estimate
 --------------------------------
 
-While Yj is being stored, the correlator reads Xj and Yj of the same bins a
-fixed number of cycles behind the Y write (fewer than 256), reads the
-preamble table, and adds the four reference products of every bin into the
-estimate store. Block j = 3 is not accumulated, so six blocks contribute.
+While Yj is being stored, the correlator reads Xj and Yj of the same bin pair
+a few cycles behind the Y write, reads the preamble table, and adds the four
+reference products of every bin into the estimate store. Block j = 3 is not
+accumulated, so six blocks contribute.
+
+At B = 2 the correlator takes both bins of a pair in one cycle and keeps pace
+with the write. At B = 1 one bin datapath takes bin A and then bin B of each
+pair, so a Y block takes 512 cycles. The X, Y and preamble words and the
+estimate pair are still read once per pair, and the whole 320-bit estimate
+word of the pair is written after bin B, so the estimate store needs no write
+mask.
 
 The preamble of every burst must follow this rule, which the upstream
 transmitters keep:
@@ -163,12 +215,13 @@ Inversion and taps
 ------------------
 
 An inverter pass starts when the estimate store is full and the tap buffer is
-free. B lanes each take one bin per half cycle, form the 2x2 inverse of the
-estimate (determinant, reciprocal and adjugate), multiply it by the bin's
-dispersion phasor, and write four 24-bit complex taps. From the estimate read
-to the tap write takes at most 18 half cycles. The estimate store becomes free
-once every address has been read. The tap buffer becomes full once word 255 is
-written.
+free, and it latches TAP_GAIN at its start. A pass keeps that value to its end,
+whatever is written to TAP_GAIN meanwhile. B lanes each take one bin per half
+cycle, form the 2x2 inverse of the estimate (determinant, reciprocal and
+adjugate), multiply it by the bin's dispersion phasor, and write four 24-bit
+complex taps. From the estimate read to the tap write takes at most 18 half
+cycles. The estimate store becomes free once every address has been read. The
+tap buffer becomes full once word 255 is written.
 
 The tap port starts when the tap buffer and the timing hand-off register are
 both full. It sends the 256 words in order, with the burst's offset and id
@@ -332,8 +385,8 @@ Ties go to the smallest t, whatever order the samples leave the engine in.
 Inversion
 ---------
 
-For each bin k, with the final estimate E and the register field G
-(TAP_GAIN, 0 to 31)::
+For each bin k, with the final estimate E and the gain G (0 to 31) that the
+pass latched from TAP_GAIN::
 
     det = E_xx E_yy - E_xy E_yx                     exact, 42 bits
     r   = the smallest r >= 0 with both components of (det >> r)
@@ -360,49 +413,74 @@ yx and yy in the second.
 Schedule and throughput
 =======================
 
-At B = 2 the block must accept a preamble of 2,048 samples per polarization
-every 6,400 core cycles. At B = 1 the limit is 12,800 cycles. The engine
-and the estimate store set the interval between forward passes. Capture, the
-inverse pass, the inverter's writes and the tap port run beside them.
+At B = 1 the block must accept a preamble of 2,048 samples per polarization
+every 12,800 core cycles, and at B = 2 every 6,400. The forward blocks, the
+correlator's flush and the inverter's reads of the estimate store follow one
+another and set the interval between forward passes. Capture, the inverse
+pass, the inverter's writes and the tap port run beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 16 28
+   :widths: 52 16 16 16
 
-   * - Step of one burst, B = 2
-     - Core cycles
+   * - Step of one burst, core cycles
+     - B = 1
+     - B = 2
      - Note
-   * - Forward blocks into the engine, 14 x 256
-     - 3,584
-     - exact
-   * - Flush of block Y6 and the correlator lag, to the last diagonal sum
-     - about 300
-     - estimate
-   * - Inverter reads of the estimate store, 512 bins at 2 bins per half cycle
-     - 512
-     - frees the store
+   * - Forward blocks into the engine, with the sample store's read pipeline
+       (six pairs of 768 and one of 512 at B = 1, 14 x 256 at B = 2)
+     - 5,129
+     - 3,593
+     - in series
+   * - Flush of block Y6 through the engine and the correlator, to the last
+       estimate write
+     - 535
+     - 279
+     - in series
+   * - Inverter reads of the whole estimate, which free the store
+     - about 1,040
+     - 542
+     - in series
    * - Interval between forward passes
-     - about 4,400
-     - limit 6,400
-   * - Inverse block and its flush into the peak search
-     - about 512
+     - about 6,700
+     - 4,414
+     - limit 12,800 or 6,400
+   * - Inverse block and peak search, from the last estimate write to the
+       timing result
+     - 539
+     - 539
      - in parallel
-   * - Inverter pass, 256 half cycles plus 18 of latency
+   * - Inverter pass, 512 or 256 half cycles of reads plus the lane latency
+     - about 1,060
      - 548
      - in parallel
    * - Capture, 256 beats into the other bank
      - 256
+     - 256
      - in parallel
    * - Tap port, 256 words at the quarter rate with ``tap_ready`` high
      - 1,024
+     - 1,024
      - in parallel
 
+Figures without "about" were measured from the start of a forward pass in the
+simulation of test=workload, at each lane count. The figures marked "about"
+are estimates for the one-lane inverter, whose estimate reads take about
+1,024 core cycles.
+
 The next forward pass needs both the engine and a free estimate store. The
-engine is free once the inverse block has been fed, 256 cycles after the last
-diagonal sum, but the estimate store is free only after the inverter's 512
-cycles of reads, so the store sets the interval. That leaves a margin of about
-2,000 cycles (31%) at B = 2. The sustained-workload run of the testbench
-measures the interval and prints it with the lane count.
+engine is free once the inverse block has been fed, 265 cycles after the last
+estimate write (5,929 cycles into the pass at B = 1, 4,137 at B = 2). The
+estimate store is free only after the inverter's reads, so the store sets the
+interval. That leaves a margin of about 6,100 cycles (48%) at B = 1 and about
+2,000 cycles (31%) at B = 2.
+
+The sustained-workload run (test=workload) sends one preamble every
+12,800 / B core cycles. The ``preamble_cycles`` figure that it prints is
+therefore the input interval (12,800 at B = 1), and the run shows that the
+goal ``preamble_cycles`` x ``bin_lanes`` <= 12,800 is met at that rate with no
+burst dropped. The block's measured capacity is the interval between forward
+passes in the table above.
 
 Memories
 ========
@@ -471,9 +549,16 @@ B.re in [47:32] and B.im in [63:48]. The diagonal sums Dq use the same layout
 in the X store. For the inverse block, cycle n (0 to 255) reads pair
 bitrev8(n), which holds Dq(n) and Dq(n + 256), the two inputs of that cycle.
 
-The engine writes X(j+1) while the correlator still reads Xj. Because the
-correlator's lag is below 256 cycles, each pair of Xj is read before X(j+1)
-overwrites it.
+The engine writes X(j+1), one pair per cycle, while the correlator may still
+read Xj. At B = 2, X(j+1) starts 256 cycles after Yj, and the correlator reads
+each pair a few cycles after its Y write, long before X(j+1) overwrites it.
+
+At B = 1, X(j+1) starts 512 cycles after Yj, and the correlator reads one
+pair every two cycles. It stays ahead of the X(j+1) write of every pair if it
+has reached pair 128 when X(j+1) starts, and the 768-cycle pacing of the
+sample store puts it at pair 254 or 255 then. An assertion in the correlator
+checks the bound of 128 at the start of every X block. The correlator has
+drained 526 cycles after Yj began, 242 cycles before Y(j+1) starts.
 
 Estimate store
 --------------
@@ -484,21 +569,30 @@ bin bitrev8(p) + 256 in [319:160]. Within a bin, entries xx, xy, yx and yy
 are at [40e +: 40] for e = 0 to 3, each with re in [19:0] and im in [39:20].
 Macro m of a set holds bits [64m +: 64].
 
-The correlator writes one pair per core cycle. Pairs p and p + 1 (p even) lie
-in different sets at the same address, so its accumulation read takes both on
-one half edge. The inverter's step m (0 to 127) reads pair bitrev8(2m), with
-bins 2m and 2m + 256, and pair bitrev8(2m) + 128, with bins 2m + 1 and
-2m + 257. These two pairs differ in p[7] and agree in p[0], so they also lie
-in different sets, at different addresses. The plain mapping p mod 2 would
-put them in one set and halve the inverter's rate (design review, case R2-6).
+The correlator writes whole 320-bit words, one pair per core cycle at B = 2
+and one pair every two cycles at B = 1. Pairs p and p + 1 (p even) lie in
+different sets at the same address. At B = 2 its accumulation read takes both
+on one half edge, and at B = 1 it reads each pair once.
+
+The inverter's step m (0 to 127) reads pair bitrev8(2m), with bins 2m and
+2m + 256, and pair bitrev8(2m) + 128, with bins 2m + 1 and 2m + 257. These two
+pairs differ in p[7] and agree in p[0], so they lie in different sets, at
+different addresses. The plain mapping p mod 2 would put them in one set and
+halve the inverter's rate (design review, case R2-6). At B = 2 the two lanes
+read both sets on every half cycle, once for the determinant and once for the
+adjugate of each step, and reading the whole estimate takes about 270 half
+cycles. At B = 1 the one lane reads both sets once per four half cycles, so
+reading the whole estimate takes 512 half cycles, about 1,024 core cycles.
 
 Tap buffer
 ----------
 
-Macro i holds bits [64i +: 64] of a tap word. Inverter step m writes tap word
-m (bins 2m and 2m + 1) in one half cycle and word m + 128 (bins 2m + 256 and
-2m + 257) in the next, reading phasor word m and then word m + 128. At B = 1
-the even bin is held in a register so that each word is still written whole.
+Macro i holds bits [64i +: 64] of a tap word. At B = 2 inverter step m
+writes tap word m (bins 2m and 2m + 1) in one half cycle and word m + 128
+(bins 2m + 256 and 2m + 257) in the next, reading phasor word m and then word
+m + 128. At B = 1 the one lane takes bins 2m, 2m + 1, 2m + 256 and 2m + 257 in
+four half cycles. It holds each even bin in a register, so that tap words m
+and m + 128 are still written whole.
 
 Clocks and crossings
 ====================
@@ -619,11 +713,11 @@ core, half and quarter logic synchronously and closes the ``tap_clk`` gate at
 once. After ``core_rst_n`` rises, the synchronizer releases the phase counter
 on the second core edge, and the divided clocks start. They run at their own
 rates while the rest of the block is still held, so the half and quarter
-registers get clock edges to take their reset on. A counter then releases
-``reset_block_n`` 40 core cycles later, which is a quarter edge, so the block
-leaves reset on a core edge that is also a half and a quarter edge. In those 40
-cycles the half registers see 20 edges and the quarter registers 10 edges of
-reset.
+registers get clock edges to take their reset on. A counter of quarter edges
+then releases ``reset_block_n`` on the tenth quarter edge, 42 core edges after
+``core_rst_n`` rises, so the block leaves reset on a core edge that is also a
+half and a quarter edge. Meanwhile the half registers see 20 edges and the
+quarter registers 10 edges of reset.
 
 A core reset alone does the following:
 
@@ -631,8 +725,9 @@ A core reset alone does the following:
   TAP_GAIN, the counters and all states return to their reset values.
 * The table macros are not cleared. Their contents are kept, except a table
   word whose write was under way when the reset asserted.
-* The AHB side sees the reset and answers every access that needs the core
-  with ERROR, until it sees the release.
+* The AHB side sees the reset within four hclk edges and from then on answers
+  every access that needs the core with ERROR, until it sees the release. The
+  interface guide gives the outcome of an access under way.
 * ``tap_clk`` stops and restarts only after quarter edges have cleared
   ``tap_valid``. The equalizer therefore never takes a stale word while the
   block is in reset, and never sees the core rate while the phase counter is
@@ -644,22 +739,25 @@ Bridge and AHB reset
 The hclk side of the bridge holds its request toggle, which ``hreset_n``
 resets, and the address, data and write flag. The core side holds its
 acknowledge toggle, which ``reset_block_n`` resets, and the response.
-``core_down`` (the inverse of ``reset_block_n``) crosses to hclk, and
-``ahb_down`` (the inverse of ``hreset_n``) crosses to the core.
+``reset_block_n`` crosses to hclk as ``core_up``, and ``hreset_n`` crosses to
+the core as ``bus_up``, each through a 2-stage synchronizer.
 
 * A request is seen when the synchronized request differs from the core
   side's last-seen value, and an acknowledge when the synchronized acknowledge
   differs from the hclk side's last-seen value.
 * The hclk side copies the synchronized acknowledge into its last-seen value
-  whenever no request is out. While ``core_down`` is seen it ends a waiting or
+  whenever no request is out. While ``core_up`` is low it ends a waiting or
   new core access with ERROR without toggling the request.
 * The core side copies the synchronized request into its last-seen value
-  while it is in reset, idle, or sees ``ahb_down``, and acts on no request
-  while it sees ``ahb_down``.
-* The core side acknowledges an access only if it has not seen ``ahb_down``
+  while it is in reset, idle, or sees ``bus_up`` low, and acts on no request
+  while ``bus_up`` is low.
+* The core side acknowledges an access only if ``bus_up`` has stayed high
   since the request.
-* After its own reset the hclk side sends no request for three hclk edges, so
-  that an acknowledge still in flight is absorbed first.
+* The AHB slave takes a transfer in the first cycle after ``hresetn`` rises
+  and holds it with wait states until ``hreset_n`` rises. It passes the
+  transfer to the bridge on the next edge, so after a reset of the minimum
+  length the first request toggles no earlier than the sixth hclk edge after
+  the reset asserts.
 
 An ``hresetn`` alone resets the AHB slave and the hclk side of the bridge and
 leaves the registers, tables and bursts alone. An access under way when it
@@ -677,18 +775,20 @@ Minimum lengths
      - Set by
    * - ``core_rst_n``
      - 4 core cycles
-     - The asynchronous clears of the reset synchronizer and the stretch
-       counter. Every other register is held by the 40-cycle stretch, which
-       starts when the pulse ends.
+     - A margin over the asynchronous clears of the reset synchronizer and the
+       quarter-edge counter. ``reset_block_n`` then stays low for the pulse and
+       42 core cycles (31 ns) after it, of which the bridge needs about 22.
    * - ``hresetn``
      - 2 hclk cycles
-     - A late acknowledge from the core side, which must be absorbed before
-       the hclk side sends its first request
+     - A bus reset can leave one acknowledge in flight, which reaches the hclk
+       side by the fifth hclk edge after the reset asserts. With 2 cycles the
+       first new request cannot toggle before the sixth edge, so the stale
+       acknowledge is absorbed first. With 1 cycle the bridge unit bench fails
+       when its synchronizers resolve at random.
 
-The stretch and the minimum lengths are derived as follows. Times use
-740.7 ps per core cycle and 4.0 ns per hclk cycle. A synchronizer of depth d
-takes up to d + 1 edges of its clock, counting the edge that may miss the
-change.
+The figures are derived as follows. Times use 740.7 ps per core cycle and
+4.0 ns per hclk cycle. A synchronizer of depth d takes up to d + 1 edges of
+its clock, counting the edge that may miss the change.
 
 .. list-table::
    :header-rows: 1
@@ -703,25 +803,24 @@ change.
    * - Quarter registers (tap port) cleared before ``tap_clk`` opens
      - 1 quarter edge
      - 10 quarter edges
-   * - hclk side sees ``core_down`` (2 stages) and the reset acknowledge
-       toggle settles through 4 stages
-     - 1 + 2 + 4 hclk edges, 28 ns
-     - the 40-cycle stretch alone, 29.6 ns
-   * - Core side, while it sees ``ahb_down``, copies the reset request toggle
-       (one hclk edge), which settles through 4 core stages
+   * - Core reset: the acknowledge toggle that it clears settles through
+       4 hclk stages before the hclk side sees ``core_up`` rise through
+       2 stages and sends a request
+     - about 16 ns, 22 core cycles
+     - 42 core cycles, 31 ns
+   * - Bus reset: the core side sees ``bus_up`` fall and copies the request
+       toggle that the reset clears (one hclk edge), which settles through
+       4 core stages
      - 4 ns + 6 core cycles, 8.4 ns
      - ``hreset_n`` low for at least 12 ns
-   * - An access that ends before the core sees ``ahb_down`` (3 core cycles)
-       is still acknowledged, and that toggle settles through 4 hclk stages
-       and is absorbed (6 hclk edges)
-     - 2.2 ns + 24 ns, 26.2 ns from the assertion
-     - first request at least 28 ns after the assertion
+   * - Bus reset: an access that the core finishes before it sees ``bus_up``
+       fall (3 core edges) is still acknowledged, and that toggle reaches the
+       hclk side by the fifth hclk edge
+     - first request on the sixth hclk edge or later
+     - the sixth edge at the earliest
 
 ``hreset_n`` stays low for at least one hclk period after ``hresetn`` rises, so
-2 hclk cycles at the port keep it low for at least 12 ns. The first request
-after the reset then leaves no earlier than 2 + 1 + 4 hclk periods (28 ns)
-after the assertion: the port's low time, the synchronizer release, and the
-three edges of waiting plus the edge that sends it.
+2 hclk cycles at the port keep it low for at least 12 ns.
 
 Test
 ====
@@ -748,7 +847,7 @@ on.
 
 No chain has more than 2,000 flops or mixes clocks, and no chain ends on the
 first stage of a synchronizer. The only unscanned flops are those of the reset
-synchronizers and the stretch counter, which need an asynchronous clear. The
+synchronizers and the quarter-edge counter, which need an asynchronous clear. The
 flow stitches the chains, so ``scan_out`` is tied to 0 in the RTL.
 
 The flow reads one set of constraints in which ``test_mode`` and ``scan_en``
@@ -764,8 +863,9 @@ Die
 
 The outline is a 3:2 rectangle, longer west to east, sized for 66%
 utilization, which counts standard cells, taps and macros over the core. The
-cell area is set by the first synthesis and recorded in runs/. The plan uses
-15,000 um² (estimate).
+figures below use the plan's 15,000 um² of cells (estimate), made before the
+first synthesis. The floorplan script takes the cell area of the synthesized
+netlist at B = 1 and derives the same figures from it, and runs/ records them.
 
 .. list-table::
    :header-rows: 1
