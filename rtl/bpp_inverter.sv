@@ -32,13 +32,19 @@ module bpp_inverter
   output logic [191:0] tb_wdata
 );
 
-  // Pass schedule, in half cycles after the start. Slot s = 2m + h carries
-  // bin 2m + 256h in lane 0 and the bin after it in lane 1. Both sets are read
-  // for step m at tick 2m for the determinant and again at tick 2m + 11 for
-  // the adjugate, because holding the entries for 11 half cycles would take
-  // 3,500 registers. The estimate store registers the read address, so the
-  // lanes take the data two ticks after the read is issued.
-  localparam int SLOTS         = 256;
+  // Pass schedule, in half cycles after the start. Every lane takes one bin
+  // per slot. With two lanes, slot 2m + h carries bin 2m + 256h in lane 0 and
+  // the bin after it in lane 1. With one lane, slot 4m + 2h + l carries bin
+  // 2m + 256h + l, and the even bin's taps wait one slot in a register so
+  // that the tap word is written whole.
+  // Both sets are read at every even slot for the determinant and again
+  // LATE_TICK later for the adjugate, because holding the entries for 11
+  // half cycles would take 3,500 registers. The estimate store
+  // registers the read address, so the lanes take the data two ticks after
+  // the read is issued.
+  localparam int LANES         = BIN_LANES;
+  localparam int SLOTS         = 512 / LANES;
+  localparam int HALF_BIT      = (LANES == 1) ? 1 : 0;
   localparam int LATE_TICK     = 11;
   localparam int ESTIMATE_TICK = 2;
   localparam int ADJUGATE_TICK = LATE_TICK + ESTIMATE_TICK;
@@ -48,16 +54,18 @@ module bpp_inverter
   localparam int LAST_TICK     = WRITE_TICK + SLOTS;
 
   logic         running;
-  logic [8:0]   tick;
+  logic [9:0]   tick;
   logic [4:0]   pass_gain;
 
-  logic [7:0]   late_slot;
-  logic [7:0]   estimate_slot;
-  logic [7:0]   adjugate_slot;
-  logic [7:0]   phasor_slot;
-  logic [7:0]   write_slot;
+  logic [8:0]   late_slot;
+  logic [8:0]   estimate_slot;
+  logic [8:0]   adjugate_slot;
+  logic [8:0]   load_slot;
+  logic [8:0]   phasor_slot;
+  logic [8:0]   write_slot;
   logic         early_read;
   logic         late_read;
+  logic [8:0]   read_slot;
   logic [6:0]   read_step;
   logic [7:0]   pair_even;
   logic [7:0]   pair_odd;
@@ -72,30 +80,39 @@ module bpp_inverter
   logic [7:0]   ram_addr;
   logic [63:0]  ram_wdata;
   logic [63:0]  ram_rdata;
-  logic         phasor_swap;
-  logic [63:0]  phasor_q;
 
-  logic [95:0]  lane_taps [2];
+  logic [319:0]          lane_word [LANES];
+  logic [32*LANES-1:0]   phasor_q;
+  logic [95:0]           lane_taps [LANES];
 
-  // true while tick is within the 256 slots after a schedule offset
-  function automatic logic in_window(input logic [8:0] value, input int offset);
-    in_window = (value >= 9'(offset)) && (value < 9'(offset + SLOTS));
+  // true while tick is within the slots after a schedule offset
+  function automatic logic in_window(input logic [9:0] value, input int offset);
+    in_window = (value >= 10'(offset)) && (value < 10'(offset + SLOTS));
+  endfunction
+
+  // step m and half h of a slot
+  function automatic logic [6:0] slot_step(input logic [8:0] slot);
+    slot_step = 7'(slot >> (HALF_BIT + 1));
+  endfunction
+
+  function automatic logic slot_half(input logic [8:0] slot);
+    slot_half = slot[HALF_BIT];
   endfunction
 
   // pass state and tick counter
   always_ff @(posedge half_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      tick    <= 9'd0;
+      tick    <= 10'd0;
     end else if (!running) begin
       if (inv_start) begin
         running <= 1'b1;
-        tick    <= 9'd0;
+        tick    <= 10'd0;
       end
-    end else if (tick == 9'(LAST_TICK)) begin
+    end else if (tick == 10'(LAST_TICK)) begin
       running <= 1'b0;
     end else begin
-      tick <= tick + 9'd1;
+      tick <= tick + 10'd1;
     end
   end
 
@@ -107,16 +124,17 @@ module bpp_inverter
   end
 
   // slot of each schedule point
-  assign late_slot     = 8'(tick - 9'(LATE_TICK));
-  assign estimate_slot = 8'(tick - 9'(ESTIMATE_TICK));
-  assign adjugate_slot = 8'(tick - 9'(ADJUGATE_TICK));
-  assign phasor_slot   = 8'(tick - 9'(PHASOR_TICK));
-  assign write_slot    = 8'(tick - 9'(WRITE_TICK));
+  assign late_slot     = 9'(tick - 10'(LATE_TICK));
+  assign estimate_slot = 9'(tick - 10'(ESTIMATE_TICK));
+  assign adjugate_slot = 9'(tick - 10'(ADJUGATE_TICK));
+  assign phasor_slot   = 9'(tick - 10'(PHASOR_TICK));
+  assign write_slot    = 9'(tick - 10'(WRITE_TICK));
 
   // even ticks read for the determinant, odd ticks for the adjugate
   assign early_read = running & ~tick[0] & in_window(tick, 0);
   assign late_read  = running & tick[0] & in_window(tick, LATE_TICK);
-  assign read_step  = tick[0] ? late_slot[7:1] : tick[7:1];
+  assign read_slot  = tick[0] ? late_slot : tick[8:0];
+  assign read_step  = slot_step(read_slot);
 
   // pairs bitrev8(2m) and bitrev8(2m) + 128, which sit in different sets
   assign pair_even = bitrev8({read_step, 1'b0});
@@ -140,7 +158,7 @@ module bpp_inverter
     end
   end
 
-  // lane loads of bin A and of the held bin B
+  // lane loads of the first bin and of the held bin
   always_ff @(posedge half_clk) begin
     if (!rst_n) begin
       estimate_first  <= 1'b0;
@@ -152,6 +170,37 @@ module bpp_inverter
       estimate_second <= running & in_window(tick, ESTIMATE_TICK) & estimate_slot[0];
       adjugate_first  <= running & in_window(tick, ADJUGATE_TICK) & ~adjugate_slot[0];
       adjugate_second <= running & in_window(tick, ADJUGATE_TICK) & adjugate_slot[0];
+    end
+  end
+
+  // Determinant loads fall on odd ticks and adjugate loads on even ones, so
+  // the slot of the load that comes next follows from the tick alone.
+  assign load_slot = tick[0] ? adjugate_slot : estimate_slot;
+
+  if (LANES == 2) begin : g_two_words
+    assign lane_word[0] = est_rdata0;
+    assign lane_word[1] = est_rdata1;
+  end else begin : g_one_word
+    logic word_swap;
+    logic word_half;
+
+    // Pair bitrev8(2m) lies in set m[6], so the first bin comes from that
+    // set and the held bin from the other, both from half h.
+    always_ff @(posedge half_clk) begin
+      word_swap <= load_slot[HALF_BIT + 7];
+      word_half <= slot_half(load_slot);
+    end
+
+    always_comb begin
+      logic [319:0] first_set;
+      logic [319:0] second_set;
+      first_set  = word_swap ? est_rdata1 : est_rdata0;
+      second_set = word_swap ? est_rdata0 : est_rdata1;
+      if (word_half) begin
+        lane_word[0] = {second_set[319:160], first_set[319:160]};
+      end else begin
+        lane_word[0] = {second_set[159:0], first_set[159:0]};
+      end
     end
   end
 
@@ -171,7 +220,7 @@ module bpp_inverter
 
   always_ff @(posedge half_clk) begin
     if (running) begin
-      ram_addr <= {phasor_slot[0], phasor_slot[7:1]};
+      ram_addr <= {slot_half(phasor_slot), slot_step(phasor_slot)};
     end else begin
       ram_addr <= phasor_addr;
     end
@@ -194,21 +243,39 @@ module bpp_inverter
 
   assign phasor_rdata = ram_rdata;
 
-  // Lane j takes set j, which holds the odd bins when m[6] is set, so the
-  // phasor halves and the tap halves are swapped for those steps.
-  always_ff @(posedge half_clk) begin
-    phasor_swap <= ram_addr[6];
-    if (phasor_swap) begin
-      phasor_q <= {ram_rdata[31:0], ram_rdata[63:32]};
-    end else begin
-      phasor_q <= ram_rdata;
+  if (LANES == 2) begin : g_two_phasors
+    logic phasor_swap;
+
+    // Lane j takes set j, which holds the odd bins when m[6] is set, so the
+    // phasor halves and the tap halves are swapped for those steps.
+    always_ff @(posedge half_clk) begin
+      phasor_swap <= ram_addr[6];
+      if (phasor_swap) begin
+        phasor_q <= {ram_rdata[31:0], ram_rdata[63:32]};
+      end else begin
+        phasor_q <= ram_rdata;
+      end
+    end
+  end else begin : g_one_phasor
+    logic ram_odd;
+    logic phasor_odd;
+
+    // word m holds bins 2m and 2m + 1, read once for each
+    always_ff @(posedge half_clk) begin
+      ram_odd    <= phasor_slot[0];
+      phasor_odd <= ram_odd;
+      if (phasor_odd) begin
+        phasor_q <= ram_rdata[63:32];
+      end else begin
+        phasor_q <= ram_rdata[31:0];
+      end
     end
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     bpp_inverter_lane u_lane (
       .clk             (half_clk),
-      .estimate_word   (lane == 0 ? est_rdata0 : est_rdata1),
+      .estimate_word   (lane_word[lane]),
       .estimate_first  (estimate_first),
       .estimate_second (estimate_second),
       .adjugate_first  (adjugate_first),
@@ -224,16 +291,31 @@ module bpp_inverter
     if (!rst_n) begin
       tb_we <= 1'b0;
     end else begin
-      tb_we <= running & in_window(tick, WRITE_TICK);
+      tb_we <= running & in_window(tick, WRITE_TICK) & (LANES == 2 || write_slot[0]);
     end
   end
 
   always_ff @(posedge half_clk) begin
-    tb_addr <= {write_slot[0], write_slot[7:1]};
-    if (write_slot[7]) begin
-      tb_wdata <= {lane_taps[0], lane_taps[1]};
-    end else begin
-      tb_wdata <= {lane_taps[1], lane_taps[0]};
+    tb_addr <= {slot_half(write_slot), slot_step(write_slot)};
+  end
+
+  if (LANES == 2) begin : g_two_taps
+    always_ff @(posedge half_clk) begin
+      if (write_slot[7]) begin
+        tb_wdata <= {lane_taps[0], lane_taps[1]};
+      end else begin
+        tb_wdata <= {lane_taps[1], lane_taps[0]};
+      end
+    end
+  end else begin : g_one_tap
+    logic [95:0] even_taps;
+
+    // hold the even bin, then write it beside the odd one
+    always_ff @(posedge half_clk) begin
+      if (!write_slot[0]) begin
+        even_taps <= lane_taps[0];
+      end
+      tb_wdata <= {lane_taps[0], even_taps};
     end
   end
 
@@ -243,8 +325,8 @@ module bpp_inverter
       inv_est_done <= 1'b0;
       inv_done     <= 1'b0;
     end else begin
-      inv_est_done <= running & (tick == 9'(EST_DONE_TICK));
-      inv_done     <= running & (tick == 9'(LAST_TICK));
+      inv_est_done <= running & (tick == 10'(EST_DONE_TICK));
+      inv_done     <= running & (tick == 10'(LAST_TICK));
     end
   end
 

@@ -3,7 +3,7 @@
 module bpp_inverter_lane (
   input  logic         clk,
 
-  // estimate word of this lane's set, bins A and B
+  // estimate word, the first bin low and the held bin high
   input  logic [319:0] estimate_word,
   input  logic         estimate_first,
   input  logic         estimate_second,
@@ -58,7 +58,8 @@ module bpp_inverter_lane (
 
   logic signed [15:0] dn_re_q   [NORM_STAGE:RECIPROCAL_STAGE];
   logic signed [15:0] dn_im_q   [NORM_STAGE:RECIPROCAL_STAGE];
-  logic [5:0]         shift_q   [NORM_STAGE:PRODUCT_STAGE];
+  logic [4:0]         norm_shift_q;
+  logic [5:0]         shift_q   [MAGNITUDE_STAGE:PRODUCT_STAGE];
   logic signed [32:0] square_sum;
   logic [31:0]        magnitude_q;
   logic [16:0]        reciprocal;
@@ -104,7 +105,7 @@ module bpp_inverter_lane (
     end
   endfunction
 
-  // load bin A, hold bin B for the next half cycle
+  // load the first bin, hold the second for the next half cycle
   always_ff @(posedge clk) begin
     if (estimate_first) begin
       estimate_q      <= estimate_word[159:0];
@@ -141,25 +142,27 @@ module bpp_inverter_lane (
   assign det_re_shifted = det_re >>> norm_shift;
   assign det_im_shifted = det_im >>> norm_shift;
 
-  // Clamp the tap shift 31 + k - G at 39, since a product of 39 bits shifted
-  // that far leaves only its sign.
-  always_comb begin
-    logic [6:0] sum;
-    sum = 7'd31 + 7'(norm_shift) - 7'(tap_gain);
-    tap_shift = (sum > 7'd39) ? 6'd39 : sum[5:0];
-  end
-
   always_ff @(posedge clk) begin
     dn_re_q[NORM_STAGE] <= det_re_shifted[15:0];
     dn_im_q[NORM_STAGE] <= det_im_shifted[15:0];
-    shift_q[NORM_STAGE] <= tap_shift;
+    norm_shift_q        <= norm_shift;
   end
 
   // square the normalized determinant
   assign square_sum = dn_re_q[NORM_STAGE] * dn_re_q[NORM_STAGE] + dn_im_q[NORM_STAGE] * dn_im_q[NORM_STAGE];
 
+  // Clamp the tap shift 31 + k - G at 39, since a product of 39 bits shifted
+  // that far leaves only its sign. It is formed a stage after k, off the
+  // normalization path.
+  always_comb begin
+    logic [6:0] sum;
+    sum = 7'd31 + 7'(norm_shift_q) - 7'(tap_gain);
+    tap_shift = (sum > 7'd39) ? 6'd39 : sum[5:0];
+  end
+
   always_ff @(posedge clk) begin
-    magnitude_q <= square_sum[31:0];
+    magnitude_q              <= square_sum[31:0];
+    shift_q[MAGNITUDE_STAGE] <= tap_shift;
   end
 
   // carry the determinant and shift beside the divider
@@ -168,7 +171,7 @@ module bpp_inverter_lane (
       dn_re_q[stage] <= dn_re_q[stage - 1];
       dn_im_q[stage] <= dn_im_q[stage - 1];
     end
-    for (int stage = MAGNITUDE_STAGE; stage <= PRODUCT_STAGE; stage++) begin
+    for (int stage = MAGNITUDE_STAGE + 1; stage <= PRODUCT_STAGE; stage++) begin
       shift_q[stage] <= shift_q[stage - 1];
     end
   end
@@ -198,7 +201,7 @@ module bpp_inverter_lane (
     w2_im_q <= clamp_weight(22'(w2_im_full >>> 14));
   end
 
-  // load the entries again for the adjugate, bin B held as before
+  // load the entries again for the adjugate, the second bin held as before
   always_ff @(posedge clk) begin
     if (adjugate_first) begin
       adjugate_q      <= estimate_word[159:0];

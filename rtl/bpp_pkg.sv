@@ -3,7 +3,7 @@
 package bpp_pkg;
 
   // sizing
-  parameter int BIN_LANES = 2;
+  parameter int BIN_LANES = 1;
 
   // number formats
   localparam int SAMPLE_W   = 8;

@@ -7,9 +7,19 @@ build=${BUILD_DIR:-$root/build/tap/inverter}
 threads=${THREADS:-4}
 cases=${CASES:-$root/tests/cases/inverter}
 seed=${SEED:-1}
+lanes=${LANES:-}
 flags="--binary --timing --assert --timescale 1ns/1ps -j $threads -Wno-fatal -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM"
 mkdir -p "$build"
 cd "$root"
+
+# take the package as it stands, or a copy with the lane count given
+package=rtl/bpp_pkg.sv
+if [ -n "$lanes" ]; then
+  package=$build/bpp_pkg.sv
+  sed -E "s/(parameter int BIN_LANES *= *)[0-9]+;/\1$lanes;/" rtl/bpp_pkg.sv > "$package"
+  grep -q "BIN_LANES = $lanes;" "$package"
+fi
+echo "== $(grep -o 'BIN_LANES = [0-9]*' "$package")"
 
 echo "== build the divider bench"
 verilator $flags --top-module tb_bpp_inverter_divider -Mdir "$build/divider" \
@@ -24,7 +34,7 @@ grep -q "tb_bpp_inverter_divider: PASS" "$build/divider_sim.log"
 
 echo "== build the inverter bench"
 verilator $flags --top-module tb_bpp_inverter -Mdir "$build/obj" \
-  rtl/bpp_pkg.sv sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+  "$package" sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
   rtl/bpp_sram_sp_256x64.sv rtl/bpp_sram_tp_128x64.sv rtl/bpp_estimate_store.sv \
   rtl/bpp_inverter_divider.sv rtl/bpp_inverter_lane.sv rtl/bpp_inverter.sv \
   rtl/bpp_tap_buffer.sv tests/unit/inverter/tb_bpp_inverter.sv > "$build/verilator.log" 2>&1 || {
