@@ -228,7 +228,7 @@ module bpp
 
   bpp_ahb u_ahb (
     .hclk      (hclk),
-    .hreset_n  (hreset_n),
+    .hresetn   (hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),

@@ -2,7 +2,7 @@
 
 module bpp_ahb (
   input  logic        hclk,
-  input  logic        hreset_n,
+  input  logic        hresetn,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -45,8 +45,6 @@ module bpp_ahb (
   logic   writable;
   logic   address_error;
   logic   held_error;
-  logic   held;
-  logic   reset_seen;
 
   // Decode the address phase
   assign address_valid = hsel & hready & htrans[1];
@@ -83,28 +81,17 @@ module bpp_ahb (
   end
 
   // Run the data phase
+  // The bus reset is sampled here as a synchronous input, as AHB releases it
+  // on a clock edge, so a transfer in the first cycle after it rises is taken.
   always_ff @(posedge hclk) begin
-    acc_valid  <= 1'b0;
-    reset_seen <= ~hreset_n;
+    acc_valid <= 1'b0;
 
-    if (!hreset_n) begin
-      // Take an address phase at the end of a reset and keep it one more edge,
-      // because the master can start in the first cycle after hresetn rises,
-      // before hreset_n does.
-      held <= address_valid & reset_seen;
-      if (address_valid && reset_seen) begin
-        state     <= STATE_WDATA;
-        hreadyout <= 1'b0;
-        hresp     <= 1'b0;
-      end else if (!(held && state == STATE_WDATA)) begin
-        state     <= STATE_IDLE;
-        hreadyout <= 1'b1;
-        hresp     <= 1'b0;
-        hrdata    <= '0;
-      end
+    if (!hresetn) begin
+      state     <= STATE_IDLE;
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+      hrdata    <= '0;
     end else begin
-      held <= 1'b0;
-
       unique case (state)
         STATE_IDLE: begin
           if (address_valid && address_error) begin

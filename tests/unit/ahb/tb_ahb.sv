@@ -156,7 +156,7 @@ module tb_ahb;
 
   bpp_ahb dut (
     .hclk     (hclk),
-    .hreset_n (hreset_n),
+    .hresetn  (hresetn),
     .hsel     (hsel),
     .haddr    (haddr),
     .htrans   (htrans),
