@@ -1,0 +1,98 @@
+# Bauchite-BPP build
+
+include tools/flow.mk
+
+# Fail a step when any command of its pipe fails.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS   ?= 8
+WORK      ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD_PYTHON ?= openroad
+
+RTL     = rtl/bpp_pkg.sv $(filter-out rtl/bpp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC     = constraints/bpp_flow.sdc
+RESULTS = $(WORK)/results/asap7/bpp/base
+NETLIST = $(WORK)/synth/bpp.v
+
+# Keep flops and clock gates on LVT, and bar DFFHQx4, which has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
+           DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
+           ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
+       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+# write a DEF beside a stage's database
+define write_def
+	ODB_FILE=$(CURDIR)/$(RESULTS)/$(1).odb DEF_FILE=$(CURDIR)/$(RESULTS)/$(1).def \
+	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
+endef
+
+.PHONY: all synth floorplan pdn scan place check-floorplan early clean-flow
+all: place
+
+# synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL) $(SDC) tools/synth.tcl
+	mkdir -p $(WORK)/synth
+	$(SYNTHESIS) $(NETLIST) $(WORK)/synth/reports $(SDC) $(RTL) 2>&1 | tee $(WORK)/synth/synth.log
+	@test -s $(NETLIST)
+
+# floorplan: macro rows, channels and pins, then taps
+floorplan: $(RESULTS)/2_3_floorplan_tapcell.def
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) flow/config.mk
+	mkdir -p $(RESULTS) $(WORK)/logs
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(WORK)/floorplan/bpp_floorplan.def: $(NETLIST) flow/floorplan.py
+	mkdir -p $(WORK)/floorplan $(WORK)/logs
+	$(OPENROAD_PYTHON) -exit -python flow/floorplan.py --platform $(PLATFORM_DIR) --netlist $(NETLIST) \
+	  --def-out $@ --report $(WORK)/floorplan/floorplan.rpt 2>&1 | tee $(WORK)/floorplan/floorplan.log
+	@test -s $@
+
+$(RESULTS)/2_3_floorplan_tapcell.def: $(RESULTS)/1_synth.odb $(WORK)/floorplan/bpp_floorplan.def flow/dont_use.tcl
+	$(ORFS) do-2_1_floorplan do-2_floorplan.sdc do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	$(call write_def,2_3_floorplan_tapcell)
+
+# power grid
+pdn: $(RESULTS)/2_floorplan.def
+$(RESULTS)/2_floorplan.def: $(RESULTS)/2_3_floorplan_tapcell.def flow/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
+	$(call write_def,2_floorplan)
+
+# scan: swap the flops, place once, stitch the chains by location
+scan: $(RESULTS)/3_1_place_gp_skip_io.def
+$(RESULTS)/3_1_place_gp_skip_io.def: $(RESULTS)/2_floorplan.def flow/scan_replace.tcl flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io
+	$(call write_def,3_1_place_gp_skip_io)
+
+# placement
+place: $(RESULTS)/3_place.def
+$(RESULTS)/3_place.def: $(RESULTS)/3_1_place_gp_skip_io.def flow/route_check.tcl flow/report_timing.tcl
+	$(ORFS) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call write_def,3_place)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/3_place.odb REPORT_FILE=$(CURDIR)/$(WORK)/reports/asap7/bpp/base/3_congestion.rpt \
+	  $(ROUTER) flow/route_check.tcl > $(WORK)/logs/3_route_check.log
+	grep -A3 "Final congestion" $(WORK)/logs/3_route_check.log
+	ODB_FILE=$(CURDIR)/$(RESULTS)/3_place.odb SDC_FILE=$(CURDIR)/$(RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) flow/report_timing.tcl > $(WORK)/reports/asap7/bpp/base/3_timing_slow.rpt
+	grep "slack" $(WORK)/reports/asap7/bpp/base/3_timing_slow.rpt | head -8
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
+	  --platform $(PLATFORM_DIR)
+
+# constraints and taps of the placed design
+early: $(RESULTS)/3_place.def
+	signoff run signoff/bpp.toml --early $(RESULTS)/3_place.def
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/floorplan

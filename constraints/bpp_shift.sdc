@@ -1,0 +1,87 @@
+# Bauchite-BPP scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Shift runs at 100 MHz on both clocks. Test mode holds every clock gate
+# open, so the divided clocks are the core clock itself and need no
+# definition of their own.
+create_clock -name core -period 10000 [get_ports core_clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+
+# The tap clock port carries the core clock in test mode.
+set tap_gate [get_full_name [get_cells -filter "ref_name =~ ICG*" u_clocks.*tap*]]
+create_generated_clock -name tap_clk -master_clock core -divide_by 1 \
+  -source [get_pins $tap_gate/GCLK] [get_ports tap_clk]
+
+# Hold the test controls for shifting.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# margins
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they carry twice the derate.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports tap_*]
+
+# core chains
+set core_outside [at_mean_arrival core]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in [get_ports scan_in[$chain]]
+  lappend core_scan_out [get_ports scan_out[$chain]]
+}
+set_input_delay {*}$core_outside -max 300 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 300 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+# hclk chain
+set ahb_outside [at_mean_arrival hclk]
+set_input_delay {*}$ahb_outside -max 300 [get_ports scan_in[16]]
+set_input_delay {*}$ahb_outside -min 0 [get_ports scan_in[16]]
+set_output_delay {*}$ahb_outside -max 300 [get_ports scan_out[16]]
+set_output_delay {*}$ahb_outside -min 0 [get_ports scan_out[16]]
+
+# Every other port is timed against its shift clock with the budget of
+# the scan ports.
+set core_inputs [get_ports {rx_valid rx_data[*] rx_burst_id[*] burst_window tap_ready test_mode scan_en}]
+set_input_delay {*}$core_outside -max 300 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set core_outputs [get_ports {timing_* tap_valid tap_addr[*] tap_data[*] tap_timing[*] tap_burst_id[*]}]
+set_output_delay {*}$core_outside -max 300 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay {*}$ahb_outside -max 300 $ahb_inputs
+set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
+set_output_delay {*}$ahb_outside -max 300 [get_ports {hreadyout hresp hrdata[*]}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {hreadyout hresp hrdata[*]}]
+
+# reset ports
+set_input_delay {*}$core_outside -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ahb_outside -max 300 [get_ports hresetn]
+set_input_delay {*}$ahb_outside -min 0 [get_ports hresetn]
+
+# The reset ports are asynchronous and enter only through reset
+# synchronizers. Bound each as in functional mode, and check no hold.
+set_max_delay -ignore_clock_latency 740.7 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports hresetn]
+set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+
+# The bridge crosses between hclk and core through toggle synchronizers
+# with held data. Bound each direction as in functional mode, so that the
+# held data settles before the toggle leaves its synchronizer.
+set_max_delay -ignore_clock_latency 740.7 -from [get_clocks hclk] -to [get_clocks core]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core]
+set_max_delay -ignore_clock_latency 740.7 -from [get_clocks core] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core] -to [get_clocks hclk]

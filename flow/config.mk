@@ -1,0 +1,52 @@
+# Bauchite-BPP flow settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+# design
+export DESIGN_NAME     = bpp
+export DESIGN_NICKNAME = bpp
+export PLATFORM        = asap7
+
+# synthesized netlist and the flow's constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/bpp.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/bpp_flow.sdc
+
+# The flow unsets SDC_FILE after synthesis, so hooks that read the
+# constraints again after the clock tree find them under this name.
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/bpp_flow.sdc
+
+# libraries: LVT first, then SLVT and RVT, at the slow and fast corners
+export ASAP7_USE_VT   = LVT SLVT RVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# floorplan, written by flow/floorplan.py
+export FLOORPLAN_DEF      = $(WORK_HOME)/floorplan/bpp_floorplan.def
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+
+# power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# cells kept out of the floorplan's repair too
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+
+# scan: swap the flops before the first placement, stitch after it
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_DIR)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS_CORE = 16
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 1
+
+# Hold repair keeps 10 ps in hand (the kit's Liberty is in ps).
+export HOLD_SLACK_MARGIN = 10

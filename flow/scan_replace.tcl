@@ -1,0 +1,47 @@
+# Scan flop swap
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# find the scan enable
+set scan_en [[$block findBTerm scan_en] getNet]
+if {$scan_en eq "NULL"} {
+  set scan_en [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_en
+}
+
+# Swap each plain rising-edge flop for the scan flop of its size and
+# threshold. Flops with an asynchronous clear have no scan twin and stay.
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQN} $name]} {
+    incr kept
+    continue
+  }
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size vt]} {
+    continue
+  }
+  set scan [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  if {$scan eq "NULL"} {
+    utl::error FLW 901 "no scan flop for $name"
+  }
+
+  # The scan flop has two pins more, so it replaces the flop under its name.
+  set flop [$inst getName]
+  foreach pin {D CLK QN} {
+    set nets($pin) [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $scan $flop]
+  foreach pin {D CLK QN} {
+    if {$nets($pin) ne "NULL"} {
+      [$inst findITerm $pin] connect $nets($pin)
+    }
+  }
+  [$inst findITerm SE] connect $scan_en
+  incr swapped
+}
+global_connect
+utl::info FLW 903 "scan: $swapped flops swapped for scan flops, $kept flops with asynchronous clear kept"
