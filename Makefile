@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place check-floorplan early clean-flow
+.PHONY: all synth floorplan pdn scan place check-floorplan early clean-flow function model-test picture ci
 all: place
 
 # synthesis
@@ -93,6 +93,23 @@ check-floorplan: $(RESULTS)/3_place.def
 # constraints and taps of the placed design
 early: $(RESULTS)/3_place.def
 	signoff run signoff/bpp.toml --early $(RESULTS)/3_place.def
+
+# sign-off checks of the RTL and the testbench, mutants included
+function:
+	signoff run signoff/bpp.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# the reference model's own test
+model-test:
+	python3 tests/model/test_model.py
+
+# small picture of the placed design for the README
+picture: $(RESULTS)/3_place.def
+	DEF_FILE=$(RESULTS)/3_place.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(WORK)/place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(WORK)/logs/picture.log
+	convert $(WORK)/place.png -resize 720x -colors 32 runs/place.png
+
+# continuous integration: the README's test command
+ci: function model-test place check-floorplan early
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/floorplan
