@@ -222,3 +222,50 @@ architecture and is part of the specification.
        address.
      - test=ideal, all 256 tap words against the model, and the inverter's
        throughput in test=workload
+
+Review of the one-lane change
+=============================
+
+Setting ``BIN_LANES`` to 1 changed the schedule, the correlator and the
+inverter, so the change was reviewed from the specification and the interface
+guide alone. Two faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - At one lane a step's pair read also returns bins 2m+256 and 2m+257,
+       whose tap word is written three slots later. Counted as the plan's
+       B = 2 figures count, those bins take 20 half cycles from read to tap
+       write, over the limit of 18.
+     - high
+     - The lane was kept short enough that the worst bin takes exactly 18
+       half cycles, counted from the estimate macro's read edge of the first
+       read that returns the bin's pair to the tap buffer's write edge (16
+       at two lanes).
+     - the inverter unit bench, which checks the latency of every bin at
+       both lane counts
+   * - R3-2
+     - The workload run offers one preamble every 12,800/B cycles and prints
+       that interval, so it cannot fail on throughput. A block with a
+       capacity of 13,000 cycles would drop its first burst only after about
+       100 bursts.
+     - low
+     - Open. A run that offers bursts back to back and fails when the pass
+       interval exceeds 12,800/B is planned. The capacity at one lane is
+       estimated at about 6,700 cycles and has not been measured.
+     - not yet covered
+
+Points that a verifier could not settle from the documents were also listed:
+where the adjugate comes from at one lane, what the overwrite assertion checks
+at blocks X0 and X4, how bin B's half of an estimate word is held across the
+half-to-core crossing, whether the diagonal-sum word is written whole, and
+that the diagonal sums in the X store rest on the inverter's reads outlasting
+the inverse transform's input rather than on an interlock state. They are to
+be settled in the specification.
