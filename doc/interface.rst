@@ -143,7 +143,7 @@ registered ready would act one transfer late.
      - 1
      - async
      - input 2.2 ns
-     - AHB reset, active low, asserted asynchronously
+     - AHB reset, active low, asserted asynchronously, released on an ``hclk`` edge
    * - ``hsel``
      - in
      - 1
@@ -605,12 +605,14 @@ side sees it within 3 more hclk cycles, so accesses are served again from
 44 ns after the rise at the latest. ``tap_clk`` runs again from the core's
 release, and the first tap word of a new burst follows after a full pass.
 
-The AHB side leaves reset on the second rising edge of ``hclk`` after
-``hresetn`` rises. The slave accepts a transfer in the first cycle after the
-rise and holds it with ``hreadyout`` low until its own reset synchronizer
-releases, which adds a few wait states to that first access. A transfer on
-the bus at the first ``hclk`` edge of a reset is dropped without a response,
-as the master is then in reset too.
+You must release ``hresetn`` on a rising edge of ``hclk``, as AHB requires,
+because the slave samples it at each edge as a synchronous input. The slave
+then accepts a transfer in the first cycle after the release. The hclk side
+of the bridge leaves reset through its synchronizer on the second edge after
+the release, in time for that transfer. A transfer on the bus at the first
+``hclk`` edge of a reset is dropped without a response, as the master is then
+in reset too. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp``
+is OKAY from the first edge of the reset on.
 
 Integration notes
 =================

@@ -753,11 +753,11 @@ the core as ``bus_up``, each through a 2-stage synchronizer.
   while ``bus_up`` is low.
 * The core side acknowledges an access only if ``bus_up`` has stayed high
   since the request.
-* The AHB slave takes a transfer in the first cycle after ``hresetn`` rises
-  and holds it with wait states until ``hreset_n`` rises. It passes the
-  transfer to the bridge on the next edge, so after a reset of the minimum
-  length the first request toggles no earlier than the sixth hclk edge after
-  the reset asserts.
+* The AHB slave samples ``hresetn`` at each edge as a synchronous input, so
+  it takes a transfer in the first cycle after the release. It passes the
+  transfer to the bridge on the next edge, when ``hreset_n`` has risen, so
+  after a reset of the minimum length the first request toggles no earlier
+  than the sixth hclk edge after the reset asserts.
 
 An ``hresetn`` alone resets the AHB slave and the hclk side of the bridge and
 leaves the registers, tables and bursts alone. An access under way when it
