@@ -28,3 +28,5 @@ place-5,place,hclk,1124.1,0,,,,,,138d0ad (BIN_LANES = 1),place_first.rst
 place-5,place,tap_clk,1021.3,0,,,,,,138d0ad (BIN_LANES = 1),place_first.rst
 ci-98d36d7,place,core,-15.0,-235,11.0,7,,32315,107540,98d36d7 (clean checkout),ci_first.rst
 ci-98d36d7,place,half,-29.2,,,,,,,98d36d7 (clean checkout),ci_first.rst
+cts-trial,cts,core,-74.8,-2292,,,,33946,,98d36d7 (stock tree),cts_trial.rst
+cts-trial,global route,core,-62.0,-2119,,9,,,,98d36d7 (stock tree),cts_trial.rst
