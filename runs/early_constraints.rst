@@ -37,7 +37,7 @@ exceptions             3 of 3      3 of 3
 placement (taps)       2 of 2      2 of 2
 =====================  ==========  ==========
 
-The runs on place-3 and place-4 end with SIGNOFF PARTIAL, with no failure. The reset ports are timed by
-their maximum delays alone, which the command notes. Port budgets against the
-mean clock arrival, slack and the crossing structure are judged only by a
-whole run on the routed layout.
+The runs on place-3, place-4 and place-5 end with SIGNOFF PARTIAL, with no
+failure. The reset ports are timed by their maximum delays alone, which the
+command notes. Port budgets against the mean clock arrival, slack and the
+crossing structure are judged only by a whole run on the routed layout.
