@@ -8,3 +8,10 @@ SYNTHESIS = $(GATESYN) tools/synth.tcl
 
 # the router, for the flow's stages and for one-off scripts
 ROUTER = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
+
+# Clock tree options of the router: LVT buffers only, and a bound on the
+# skew that the tree may spend on timing, so that crossings keep the
+# specification's 60 ps.
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 35 -buf_list {$(CLOCK_BUFFERS)}
