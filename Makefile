@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place check-floorplan early clean-flow function model-test picture ci
+.PHONY: all synth floorplan pdn scan place cts grt route final check-floorplan early clean-flow function model-test picture ci
 all: place
 
 # synthesis
@@ -84,6 +84,32 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_1_place_gp_skip_io.def flow/route_check.tcl
 	ODB_FILE=$(CURDIR)/$(RESULTS)/3_place.odb SDC_FILE=$(CURDIR)/$(RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(ROUTER) flow/report_timing.tcl > $(WORK)/reports/asap7/bpp/base/3_timing_slow.rpt
 	grep "slack" $(WORK)/reports/asap7/bpp/base/3_timing_slow.rpt | head -8
+
+# clock tree
+cts: $(RESULTS)/4_cts.def
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def flow/clock_plan.tcl flow/clock_leaves.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call write_def,4_cts)
+	CLOCK_TREE=1 ODB_FILE=$(CURDIR)/$(RESULTS)/4_cts.odb SDC_FILE=$(CURDIR)/$(RESULTS)/4_cts.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) flow/report_timing.tcl > $(WORK)/reports/asap7/bpp/base/4_timing_slow.rpt
+	grep "slack" $(WORK)/reports/asap7/bpp/base/4_timing_slow.rpt | head -8
+
+# global route, with repair on the routed estimates
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.def
+	$(ORFS) do-5_1_grt
+	grep -i "overflow" $(WORK)/logs/asap7/bpp/base/5_1_grt.log | tail -3
+
+# detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# metal fill, final report, DEF and the merged GDS
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(RESULTS)/3_place.def

@@ -72,11 +72,12 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ahb_outside -max 300 [get_ports hresetn]
 set_input_delay {*}$ahb_outside -min 0 [get_ports hresetn]
 
-# The reset ports are asynchronous and enter only through reset
-# synchronizers. Bound each as in functional mode, and check no hold.
+# The core reset is asynchronous and enters only through reset
+# synchronizers. Bound it to one core period, and check no hold. The bus
+# reset is released on an hclk edge and sampled by the AHB slave, so it
+# keeps its input delay and hold check.
 set_max_delay -ignore_clock_latency 740.7 -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 4000 -from [get_ports hresetn]
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+set_false_path -hold -from [get_ports core_rst_n]
 
 # The bridge crosses between hclk and core through toggle synchronizers
 # with held data. Bound each direction as in functional mode, so that the

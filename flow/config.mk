@@ -50,3 +50,12 @@ export GPL_TIMING_DRIVEN      = 1
 
 # Hold repair keeps 10 ps in hand (the kit's Liberty is in ps).
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree: divider gates and the matching stage at the trunk end, macros
+# hung on their input registers' leaves, constraints read again for repair
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_plan.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_leaves.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# final layout: the fakeram views have no GDS of their own
+export GDS_ALLOW_EMPTY = fake.*

@@ -216,6 +216,8 @@ def pin_centre_y(master):
 def place_on_track(inst, x, row_name, orientation):
     master = inst.getMaster()
     offset = pin_centre_y(master)
+    if orientation in ("MX", "R180"):
+        offset = master.getHeight() - offset
     if row_name == "south":
         tracks = math.ceil((core_box.yMin() + offset - track_origin) / track_step)
     else:
@@ -237,6 +239,10 @@ for row_name in ("south", "north"):
             x += to_dbu(item["width"])
             continue
         inst, orientation = item
+        # Mirror the north row about x, so that the clock pin at the top of
+        # each pin column faces the middle band and its leaf buffer.
+        if row_name == "north":
+            orientation = {"R0": "MX", "MY": "R180"}[orientation]
         place_on_track(inst, x, row_name, orientation)
         x = inst.getBBox().xMax()
 

@@ -11,6 +11,11 @@ read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
+
+# time the built tree where there is one
+if {[info exists ::env(CLOCK_TREE)]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

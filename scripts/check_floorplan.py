@@ -8,6 +8,8 @@ from collections import defaultdict
 
 ASPECT = 1.5
 UTILIZATION = (0.66, 0.80)
+DENSITY_LIMIT = 0.85
+SLVT_LIMIT = 0.35
 MACRO_COUNT = 27
 SCAN_CHAINS = 17
 CHAIN_LIMIT = 2000
@@ -137,6 +139,32 @@ def check_outline(design, sizes):
     share = used / core_area
     report(UTILIZATION[0] - 0.005 <= share <= UTILIZATION[1],
            f"utilization {100 * share:.1f}%, {used:.0f} um2 of a {core_area:.0f} um2 core (from {100 * UTILIZATION[0]:.0f}% to {100 * UTILIZATION[1]:.0f}%)")
+
+    # placeable density: standard cells over the rows left free of blockages
+    row_height = round(ROW_HEIGHT_UM * dbu)
+    free = 0.0
+    for x, y, length in design["rows"]:
+        row = (x, y, x + length, y + row_height)
+        blocked = sum(max(0, min(row[2], b[2]) - max(row[0], b[0])) * max(0, min(row[3], b[3]) - max(row[1], b[1]))
+                      for b in design["blockages"])
+        free += (length * row_height - blocked) / dbu ** 2
+    cells = 0.0
+    for name, (master, x, y, orient) in design["components"].items():
+        if master in MACROS or master.startswith("FILLER") or master.startswith("DECAP"):
+            continue
+        w, h = sizes[master]
+        cells += w * h
+    density = cells / free if free else float("inf")
+    report(density <= DENSITY_LIMIT,
+           f"placeable density {100 * density:.1f}%, {cells:.0f} um2 of cells on {free:.0f} um2 of free rows (at most {100 * DENSITY_LIMIT:.0f}%)")
+
+    # flavours: SLVT share of the logic cells
+    logic = [master for master, x, y, orient in design["components"].values()
+             if master not in MACROS and not master.startswith(("FILLER", "DECAP", "TAPCELL"))]
+    slvt = sum(1 for master in logic if master.endswith("_ASAP7_75t_SL"))
+    share = slvt / len(logic) if logic else 1.0
+    report(bool(logic) and share <= SLVT_LIMIT,
+           f"SLVT share {100 * share:.1f}%, {slvt} of {len(logic)} cells (at most {100 * SLVT_LIMIT:.0f}%)")
     return core
 
 
@@ -145,9 +173,7 @@ def check_macros(design, sizes, core):
     macros = {name: data for name, data in design["components"].items() if data[0] in MACROS}
     report(len(macros) == MACRO_COUNT, f"{len(macros)} macros ({MACRO_COUNT} expected)")
 
-    # orientation: not rotated, and flush with the north or south core edge
-    turned = [plain(name) for name, data in macros.items() if data[3] not in ("N", "FN")]
-    report(not turned, "macros are not rotated (R0 or MY)" + (f": {turned[:3]}" if turned else ""))
+    # flush with the north or south core edge
     rows = {"south": [], "north": []}
     loose = []
     for name, (master, x, y, orient) in macros.items():
@@ -162,6 +188,12 @@ def check_macros(design, sizes, core):
     report(not loose, f"macros flush with the north and south core edges ({len(rows['south'])} south, {len(rows['north'])} north)"
            + (f": {loose[:3]} are not" if loose else ""))
 
+    # Pins stay on a vertical side: the south row stands upright (R0 or MY),
+    # the north row is mirrored about x (MX or R180).
+    upright = {"south": ("N", "FN"), "north": ("FS", "S")}
+    turned = [plain(box[5]) for row, boxes in rows.items() for box in boxes if box[4] not in upright[row]]
+    report(not turned, "south row in R0 or MY, north row in MX or R180" + (f": {turned[:3]} are not" if turned else ""))
+
     # Each channel that pins face is kept out by a hard placement blockage.
     channels = 0
     open_channels = []
@@ -170,7 +202,7 @@ def check_macros(design, sizes, core):
         for left, right in zip(boxes, boxes[1:]):
             if overlap(left[:4], right[:4]):
                 open_channels.append(f"{plain(left[5])} overlaps {plain(right[5])}")
-            facing = left[4] == "FN" or right[4] == "N"
+            facing = left[4] in ("FN", "S") or right[4] in ("N", "FS")
             if not facing or right[0] <= left[2]:
                 continue
             channels += 1

@@ -58,9 +58,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
-# Both reset ports assert asynchronously and leave reset through
-# synchronizers with an asynchronous clear.
+# The core reset asserts asynchronously and leaves reset through
+# synchronizers with an asynchronous clear. The bus reset is released on an
+# hclk edge and is timed as an hclk input.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn"]
-reason = "outside reset pins, released through reset synchronizers"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "outside reset pin, released through reset synchronizers"

@@ -1,0 +1,52 @@
+# Macro clock leaves and timing repair, after the tree is built
+
+set block [ord::get_db_block]
+
+# Give each macro clock pin a leaf of its own
+# The tree builder hangs the macros on register leaves with long wires, so
+# their clock pins see over 100 ps of slew and arrive late. A copy of the
+# leaf cell beside each pin, driven from the leaf's own parent, puts the
+# macro at the depth and latency of the registers around it.
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]] && ![string match {INV*} [[$driver getMaster] getName]]} {
+      error "macro leaves: [$inst getName]/[[$iterm getMTerm] getName] has no tree cell as driver"
+    }
+    set parent [[$driver findITerm A] getNet]
+    set name "clock_macro_leaf_$leaf_count"
+    set leaf [odb::dbInst_create $block [$driver getMaster] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_clock]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $parent
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    set box [$iterm getBBox]
+    $leaf setLocation [expr {[$box xMin] - 2 * [$block getDbUnitsPerMicron]}] [$box yMin]
+    $leaf setPlacementStatus PLACED
+    incr leaf_count
+  }
+}
+puts "macro leaves: $leaf_count macro clock pins on leaves of their own"
+detailed_placement
+
+# Read the constraints again with the tree in place
+# Port budgets then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+
+# Repair setup and hold against the built tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
