@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final check-floorplan early clean-flow function model-test picture ci
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report early clean-flow function model-test picture ci
 all: place
 
 # synthesis
@@ -43,9 +43,15 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 	$(SYNTHESIS) $(NETLIST) $(WORK)/synth/reports $(SDC) $(RTL) 2>&1 | tee $(WORK)/synth/synth.log
 	@test -s $(NETLIST)
 
+# run-time copy of the register file's view, its pin edge obstructed on M4
+$(WORK)/views/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	mkdir -p $(@D)
+	sed 's/^\( *\)RECT 0.1 0 8.260 33.600 ;/\1RECT 0 0 8.360 33.600 ;/' $< > $@
+	test $$(grep -c "RECT 0 0 8.360 33.600" $@) -eq 4
+
 # floorplan: macro rows, channels and pins, then taps
 floorplan: $(RESULTS)/2_3_floorplan_tapcell.def
-$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) flow/config.mk
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) flow/config.mk $(WORK)/views/fakeregfile_128x64.lef
 	mkdir -p $(RESULTS) $(WORK)/logs
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
@@ -111,10 +117,44 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
+# routed layout checks: each mode at each corner in a session of its own
+LAYOUT_LOGS = $(foreach mode,func shift,$(foreach corner,slow fast,$(WORK)/checks/layout_$(mode)_$(corner).log))
+layout-checks: $(RESULTS)/6_final.gds
+	mkdir -p $(WORK)/checks
+	for mode in func shift; do for corner in slow fast; do \
+	  echo "layout checks: $$mode mode at the $$corner corner"; \
+	  CORNER=$$corner ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb SPEF_FILE=$(CURDIR)/$(RESULTS)/6_final.spef \
+	    SDC_FILE=$(CURDIR)/constraints/bpp_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ROUTER) flow/layout_checks.tcl > $(WORK)/checks/layout_$${mode}_$${corner}.log || exit 1; \
+	done; done
+	python3 scripts/check_layout.py --drc $(WORK)/reports/asap7/bpp/base/5_route_drc.rpt $(LAYOUT_LOGS)
+
+# scan shift through every chain of the final netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
+scan-flush: $(RESULTS)/6_final.gds
+	tools/scan_flush.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(WORK)/scansim
+
 # floorplan and scan targets of the placed design
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 	  --platform $(PLATFORM_DIR)
+
+# the same targets on the routed design
+check-final: $(RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --config flow/config.mk \
+	  --platform $(PLATFORM_DIR)
+
+# clock tree limits and the crossing report of the final layout
+clock-report: $(RESULTS)/6_final.gds
+	python3 scripts/check_clocks.py --def $(RESULTS)/6_final.def --out $(WORK)/clockrep/report \
+	  --router "$(OPENROAD_EXE) -no_init -threads 2 -exit"
+
+# the project's own checks seen failing on bad inputs
+check-cases: clock-report
+	sh tests/cases/layout/run_cases.sh $(WORK)/cases/layout
+	python3 tests/cases/clock_report/run_cases.py --good $(WORK)/clockrep/report --layout $(RESULTS)/4_cts.def \
+	  --placed $(RESULTS)/3_place.def --router "$(OPENROAD_EXE) -no_init -threads 2 -exit" --work $(WORK)/cases/clock
 
 # constraints and taps of the placed design
 early: $(RESULTS)/3_place.def
@@ -128,11 +168,11 @@ function:
 model-test:
 	python3 tests/model/test_model.py
 
-# small picture of the placed design for the README
-picture: $(RESULTS)/3_place.def
-	DEF_FILE=$(RESULTS)/3_place.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(WORK)/place.png \
+# small picture of the routed design for the README
+picture: $(RESULTS)/6_final.gds
+	DEF_FILE=$(RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(WORK)/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(WORK)/logs/picture.log
-	convert $(WORK)/place.png -resize 720x -colors 32 runs/place.png
+	convert $(WORK)/final.png -resize 720x -colors 32 runs/final.png
 
 # continuous integration: the README's test command
 ci: function model-test place check-floorplan early

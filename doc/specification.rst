@@ -884,10 +884,16 @@ Macro rows
 ----------
 
 The macros stand in two rows, flush with the north and south core edges, and
-are not rotated. Their pins are on one vertical side, on M4. Mirrored pairs
-(MY beside R0) face their pins into a shared channel, and a macro without a
-partner faces its own channel. The channels are routing only, under a hard
-placement blockage.
+are never turned on their side. Their pins are on one vertical side, on M4.
+Mirrored pairs (MY beside R0) face their pins into a shared channel, and a
+macro without a partner faces its own channel. The channels are routing only,
+under a hard placement blockage.
+
+The clock pin is the top pin of each macro's pin column. The north row is
+therefore mirrored about the x axis (MX beside R180), so that its clock pins
+face the middle band, where their leaf cells stand. Upright, the north clock
+pins sat 42 um up a blocked channel and saw 82 to 98 ps of slew at the slow
+corner (run cts-3 in runs/).
 
 Every pin's wire leaves its channel lengthwise on a vertical layer. M3, M5 and
 M7 (pitches 36, 48 and 64 nm) give 64.2 tracks per micron of channel width.
@@ -1022,10 +1028,17 @@ because the port budgets count from their mean clock arrival.
 
 The macros get no clock offset. Several of them are crossing registers, and
 an offset large enough for their 50 ps hold would take 45 to 55 ps at the slow
-corner, nearly the whole 60 ps skew limit (design review, DR-12). Instead, the
-last register in front of each macro is clocked from the macro's own leaf.
+corner, nearly the whole 60 ps skew limit (design review, DR-12). Instead,
+each macro clock pin gets a leaf of its own, a copy of the leaf cell that
+clocks the registers around it, driven from the same parent and placed beside
+the pin. The macro then sits at the depth and latency of its input registers.
 That leaves about 20 ps of hold per input, which one delay cell covers, and
 3,000 to 6,000 such cells (estimate) are budgeted in the area.
+
+Hanging each macro directly on the leaf net of its input registers was tried
+first and failed: the ten estimate macros share their read-address registers,
+so one leaf drove ten clock pins across the die, with 720 ps of latency at the
+read clock (run cts-1 in runs/).
 
 LVT is the main cell flavour, for flops, the clock tree and the port drivers.
 SLVT is used only on critical paths, for at most 35% of cells, and RVT may take

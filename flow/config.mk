@@ -19,8 +19,12 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/bpp_flow.sdc
 export ASAP7_USE_VT   = LVT SLVT RVT
 export CORNER         = WC
 export CORNERS        = slow fast
+# The register file's view leaves a 0.1 um strip of M4 free along its pin
+# edge, between the ends of its M4 supply stripes. The router ran signal
+# wires there and left 2,384 spacing faults, so the flow reads a copy of
+# the view with that strip obstructed too, as the fakeram's view has it.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+                         $(WORK_HOME)/views/fakeregfile_128x64.lef
 export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
@@ -59,3 +63,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # final layout: the fakeram views have no GDS of their own
 export GDS_ALLOW_EMPTY = fake.*
+
+# final report: resistance of the power-only layers
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl

@@ -1,0 +1,30 @@
+#!/bin/sh
+# Run the routed layout check on good and bad inputs
+
+set -u
+out=${1:-build/layout_cases}
+python3 tests/cases/layout/make_cases.py --out "$out" || exit 1
+status=0
+
+# The good log with a clean report must pass.
+if ! python3 scripts/check_layout.py --pending /dev/null --drc "$out/drc_clean.rpt" "$out/good/layout_func_slow.log" >/dev/null; then
+  echo "layout cases: FAIL, the good log did not pass"
+  status=1
+fi
+
+# Each bad log, and the good log with a dirty report, must fail.
+for case in unmatched unconstrained macro supply unrouted setup hold truncated; do
+  if python3 scripts/check_layout.py --pending /dev/null --drc "$out/drc_clean.rpt" "$out/$case/layout_func_slow.log" >/dev/null; then
+    echo "layout cases: FAIL, case $case passed"
+    status=1
+  else
+    echo "layout cases: case $case fails as it should"
+  fi
+done
+if python3 scripts/check_layout.py --pending /dev/null --drc "$out/drc_dirty.rpt" "$out/good/layout_func_slow.log" >/dev/null; then
+  echo "layout cases: FAIL, a router DRC violation passed"
+  status=1
+else
+  echo "layout cases: case drc fails as it should"
+fi
+exit $status
