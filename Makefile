@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report early clean-flow function model-test picture ci
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report xcheck early clean-flow function model-test picture ci
 all: place
 
 # synthesis
@@ -163,6 +163,10 @@ early: $(RESULTS)/3_place.def
 # sign-off checks of the RTL and the testbench, mutants included
 function:
 	signoff run signoff/bpp.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# four-state run: no control output unknown after reset
+xcheck:
+	tools/xcheck.sh $(WORK)/xcheck
 
 # the reference model's own test
 model-test:

@@ -71,6 +71,7 @@
     "plusargs": [
       "+test=ideal",
       "+test=workload",
+      "+test=throughput",
       "+test=taps",
       "+test=taps +seed=2",
       "+test=singular",

@@ -257,10 +257,11 @@ guide alone. Two faults were shown.
        capacity of 13,000 cycles would drop its first burst only after about
        100 bursts.
      - low
-     - Open. A run that offers bursts back to back and fails when the pass
-       interval exceeds 12,800/B is planned. The capacity at one lane is
-       estimated at about 6,700 cycles and has not been measured.
-     - not yet covered
+     - Fixed. The run test=throughput offers each burst as soon as a bank is
+       free, checks every result against the model, and fails on a drop or on
+       a result more than 12,800/B cycles after the one before. It measured
+       6,718 cycles between results at one lane.
+     - test=throughput
 
 Points that a verifier could not settle from the documents were also listed:
 where the adjugate comes from at one lane, what the overwrite assertion checks

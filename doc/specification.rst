@@ -442,7 +442,7 @@ pass, the inverter's writes and the tap port run beside them.
      - 542
      - in series
    * - Interval between forward passes
-     - about 6,700
+     - 6,718 (test=throughput)
      - 4,414
      - limit 12,800 or 6,400
    * - Inverse block and peak search, from the last estimate write to the
