@@ -44,7 +44,6 @@ module bpp_ahb (
   logic   mapped;
   logic   writable;
   logic   address_error;
-  logic   held_error;
 
   // Decode the address phase
   assign address_valid = hsel & hready & htrans[1];
@@ -74,9 +73,8 @@ module bpp_ahb (
   // Capture the transfer
   always_ff @(posedge hclk) begin
     if (address_valid) begin
-      acc_addr   <= haddr;
-      acc_write  <= hwrite;
-      held_error <= address_error;
+      acc_addr  <= haddr;
+      acc_write <= hwrite;
     end
   end
 
@@ -109,15 +107,10 @@ module bpp_ahb (
         end
 
         STATE_WDATA: begin
-          if (held_error) begin
-            state <= STATE_ERROR;
-            hresp <= 1'b1;
-          end else begin
-            state     <= STATE_BRIDGE;
-            acc_valid <= 1'b1;
-            if (acc_write) begin
-              acc_wdata <= hwdata;
-            end
+          state     <= STATE_BRIDGE;
+          acc_valid <= 1'b1;
+          if (acc_write) begin
+            acc_wdata <= hwdata;
           end
         end
 

@@ -143,9 +143,7 @@ module bpp_inverter_lane (
   assign det_im_shifted = det_im >>> norm_shift;
 
   always_ff @(posedge clk) begin
-    dn_re_q[NORM_STAGE] <= det_re_shifted[15:0];
-    dn_im_q[NORM_STAGE] <= det_im_shifted[15:0];
-    norm_shift_q        <= norm_shift;
+    norm_shift_q <= norm_shift;
   end
 
   // square the normalized determinant
@@ -161,12 +159,14 @@ module bpp_inverter_lane (
   end
 
   always_ff @(posedge clk) begin
-    magnitude_q              <= square_sum[31:0];
-    shift_q[MAGNITUDE_STAGE] <= tap_shift;
+    magnitude_q <= square_sum[31:0];
   end
 
-  // carry the determinant and shift beside the divider
+  // Carry the determinant and shift beside the divider
   always_ff @(posedge clk) begin
+    dn_re_q[NORM_STAGE]      <= det_re_shifted[15:0];
+    dn_im_q[NORM_STAGE]      <= det_im_shifted[15:0];
+    shift_q[MAGNITUDE_STAGE] <= tap_shift;
     for (int stage = MAGNITUDE_STAGE; stage <= RECIPROCAL_STAGE; stage++) begin
       dn_re_q[stage] <= dn_re_q[stage - 1];
       dn_im_q[stage] <= dn_im_q[stage - 1];
