@@ -15,3 +15,7 @@ ROUTER = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                 BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 35 -buf_list {$(CLOCK_BUFFERS)}
+
+# equivalence check: netlist, synthesis stages, sources
+EQUIVALENCE      = tools/equivalence.sh
+EQUIVALENCE_CASE = tools/equivalence_case.sh
