@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report xcheck early clean-flow function model-test picture ci
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci
 all: place
 
 # synthesis
@@ -163,6 +163,21 @@ early: $(RESULTS)/3_place.def
 # sign-off checks of the RTL and the testbench, mutants included
 function:
 	signoff run signoff/bpp.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# equivalence of a netlist with the RTL, the synthesized one unless NETLIST
+# is given; no prerequisite, since NETLIST names synthesis's own output
+EQUIVALENCE_THREADS ?= 4
+equivalence:
+	THREADS=$(EQUIVALENCE_THREADS) $(EQUIVALENCE) $(NETLIST) $(WORK)/synth/stages $(RTL)
+
+# equivalence of the routed netlist
+equivalence-final: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS)/6_final.v
+
+# the equivalence check seen failing on a netlist with one gate changed
+# (about 21 minutes, so it stays out of CI)
+equivalence-case: $(RESULTS)/6_final.gds
+	THREADS=$(EQUIVALENCE_THREADS) $(EQUIVALENCE_CASE) $(RESULTS)/6_final.v $(WORK)/synth/stages $(RTL)
 
 # four-state run: no control output unknown after reset
 xcheck:
