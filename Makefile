@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
 all: place
 
 # synthesis
@@ -194,7 +194,12 @@ picture: $(RESULTS)/6_final.gds
 	convert $(WORK)/final.png -resize 720x -colors 32 runs/final.png
 
 # continuous integration: the README's test command
-ci: function model-test place check-floorplan early
+ci: function model-test place check-floorplan early final check-final layout-checks check-cases \
+    xcheck scan-flush equivalence-final
+
+# sign-off of a clean build: the whole sign-off run and the project's own checks
+signoff: final check-final layout-checks clock-report xcheck scan-flush equivalence-final
+	signoff run signoff/bpp.toml -j 3 --out build/signoff/bpp
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/floorplan
