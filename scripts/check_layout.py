@@ -65,8 +65,12 @@ def check_session(path, pending):
         report(False, f"{label}: unconstrained endpoints were not listed")
     else:
         names = [line.strip() for line in endpoints if not re.search(r"unconstrained endpoints", line, re.IGNORECASE)]
+        # A pending row covers only the endpoints that its reason names.
+        key = f"layout:unconstrained:{mode}"
+        reason = pending.get(key, "") + " " + pending.get("layout:unconstrained:func", "")
+        unnamed = [name for name in names if not re.search(rf"(^|\s){re.escape(name)}(\s|,|$)", reason)]
         report(not endpoints, f"{label}: {len(names)} unconstrained endpoints" + (f", such as {names[:3]}" if names else ""),
-               f"layout:unconstrained:{mode}", pending)
+               key if not unnamed else None, pending)
 
     figures = {}
     for line in lines:
