@@ -153,6 +153,7 @@ clock-report: $(RESULTS)/6_final.gds
 # the project's own checks seen failing on bad inputs
 check-cases: clock-report
 	sh tests/cases/layout/run_cases.sh $(WORK)/cases/layout
+	sh tests/cases/floorplan/run_cases.sh $(RESULTS)/3_place.def $(WORK)/cases/floorplan
 	python3 tests/cases/clock_report/run_cases.py --good $(WORK)/clockrep/report --layout $(RESULTS)/4_cts.def \
 	  --placed $(RESULTS)/3_place.def --router "$(OPENROAD_EXE) -no_init -threads 2 -exit" --work $(WORK)/cases/clock
 

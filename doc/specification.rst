@@ -1055,12 +1055,26 @@ Power grid
      - Use
    * - M1, M2
      - Standard-cell rails, with M2 doubling M1 along every row
-   * - M5, M6
-     - Straps over the whole core. Over the macros, M5 picks up each macro's M4
-       supply stripes, which forms the macro grids.
+   * - M5
+     - Vertical straps of 0.216 um every 5.4 um over the core. Over the macros,
+       straps of the same width every 2.16 um pick up each macro's M4 supply
+       stripes, which forms the macro grids.
+   * - M6
+     - Horizontal straps of 0.544 um every 5.4 um
+   * - M7
+     - Vertical straps of 0.544 um every 10.8 um
    * - M8, M9
-     - Power only, feeding the M5 and M6 straps. The block's supply pins are
-       on M9.
+     - Power only, straps of 2.0 um every 6.48 um, horizontal and vertical.
+       The block's supply pins are on M9.
+
+Each layer meets the next one up at every crossing of like straps, with cut
+pitches of 0.078 um from M6 to M8 and 0.114 um from M8 to M9 to keep the
+kit's cut spacing.
+
+Power enters at the bumps, which stand on a 36 um checkerboard of VDD and
+VSS (an estimate of the package). Each bump's 16 um pad takes the current at
+four points on the M9 strap beneath it. ``scripts/bump_sources.py`` writes
+these points into the sign-off configuration from the layout's DEF.
 
 Static IR drop must stay within 2% on each rail, which is 14 mV on VDD and on
 VSS at the typical corner's 0.7 V, where the IR run is made. The block is one
@@ -1094,8 +1108,8 @@ power among its instances, so that no instance falls below its figure.
      - 4 mW less the lowest own power, at least 0
      - at least 56 mW
 
-The own powers come from the workload run on the final netlist. The first
-power run sets them, and runs/ records them with the resulting ``macro_mw``
-and each macro's total beside its figure. The strap widths and pitches are set
-in the power-grid script, and the IR run in runs/ shows whether they hold the
-drop.
+The own powers come from the workload run on the final netlist. In the first
+whole sign-off run the single-port macros drew 1.95 to 3.77 mW each and the
+two-port macros 5.59 to 7.40 mW. The single-port type therefore takes
+``macro_mw`` = 1.05 mW, and the two-port type none, since every instance is
+already over its 4 mW. runs/ records the IR runs.

@@ -107,7 +107,9 @@ def parse_statement(design, section, text):
         name = text.split()[1]
         connections = re.findall(r"\( (\S+) (\S+) \)", text.split("+", 1)[0])
         design["nets"][name] = connections
-        for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", text):
+        # A wire runs between two points; a lone point holds only a via
+        # from that layer up, such as the router's step off an M1 pin.
+        for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)(?: \d+)? \( [^)]*\) \(", text):
             design["wire_layers"][layer].add(name)
     elif section == "SPECIALNETS":
         name = text.split()[1]
