@@ -30,3 +30,16 @@ ci-98d36d7,place,core,-15.0,-235,11.0,7,,32315,107540,98d36d7 (clean checkout),c
 ci-98d36d7,place,half,-29.2,,,,,,,98d36d7 (clean checkout),ci_first.rst
 cts-trial,cts,core,-74.8,-2292,,,,33946,,98d36d7 (stock tree),cts_trial.rst
 cts-trial,global route,core,-62.0,-2119,,9,,,,98d36d7 (stock tree),cts_trial.rst
+cts-1,cts,core,-97.1,,,,,,,138d0ad (macros on register leaves),clock_route.rst
+cts-1,cts,half,-41.4,,,,,,,138d0ad (macros on register leaves),clock_route.rst
+cts-2,cts,core,12.7,0,13.7,,,,,138d0ad (macros as tree sinks),clock_route.rst
+cts-3,cts,core,12.5,0,14.5,,,,,138d0ad (macro leaves),clock_route.rst
+cts-4,cts,core,17.4,0,18.4,,,,,138d0ad (north row mirrored),clock_route.rst
+cts-4,grt,core,5.9,0,,0,,,,138d0ad (north row mirrored),clock_route.rst
+route-4,route,,,,,0,2384,,,138d0ad (north row mirrored),clock_route.rst
+route-5,route,core,9.8,0,19.2,0,0,33527,124568,138d0ad (register file view obstructed),clock_route.rst
+signoff-1,signoff,core,,,,,,,,138d0ad (route-5; ir failed),signoff_first.rst
+route-6,route,core,19.3,0,27.4,0,0,,,4d4d375 (first grid),power_grid.rst
+route-7,route,core,9.4,0,24.0,0,0,33489,125009,4d4d375 (mesh grid),power_grid.rst
+ir-2,ir,,,,,,,,,4d4d375 (route-7; VDD 1.53% VSS 1.53%; 180.1 mW),power_grid.rst
+ci-0cfeeba,route,core,9.4,0,24.0,0,0,33489,125009,0cfeeba (clean checkout; DEF equal to route-7),ci_route.rst
