@@ -136,8 +136,10 @@ First review
        grows to 45 to 55 ps at the slow corner, leaving 5 to 15 ps of the
        60 ps skew limit at the crossing macros.
      - high
-     - No offset. The last register in front of each macro is clocked from the
-       macro's own leaf, and one delay cell per input is budgeted.
+     - No offset. Each macro clock pin gets a leaf of its own, a copy of the
+       leaf cell of the registers around it, so that it sits at their depth,
+       and one delay cell per input is budgeted. On route-7 hold at FF is
+       +4.2 ps at worst and the crossing pairs are within 12.8 ps.
      - sign-off timing, hold at the fast corner at every macro input, and the
        crossing-pair skew in the crossing report
    * - DR-13
@@ -147,7 +149,8 @@ First review
      - medium
      - ``macro_mw`` is set per macro type to the specification's figure less
        the macro's own power in the workload, never below zero, and the
-       specification shows the resulting sum.
+       specification shows the resulting sum. The fakerams take 1.05 mW and
+       the fakeregfiles none, for 140.9 mW of macros in run ir-2.
      - IR run, with each macro's total power listed beside its figure
 
 Second review
