@@ -43,3 +43,5 @@ route-6,route,core,19.3,0,27.4,0,0,,,4d4d375 (first grid),power_grid.rst
 route-7,route,core,9.4,0,24.0,0,0,33489,125009,4d4d375 (mesh grid),power_grid.rst
 ir-2,ir,,,,,,,,,4d4d375 (route-7; VDD 1.53% VSS 1.53%; 180.1 mW),power_grid.rst
 ci-0cfeeba,route,core,9.4,0,24.0,0,0,33489,125009,0cfeeba (clean checkout; DEF equal to route-7),ci_route.rst
+signoff-3,signoff,core,17.5,0,1.2,0,0,20336,121840,4d4d375 (route-7; all judged checks pass; no record row),signoff_final.rst
+signoff-4,signoff,core,17.5,0,1.2,0,0,20336,121840,4d4d375 (route-7; SIGNOFF PASS with --record),signoff_final.rst
