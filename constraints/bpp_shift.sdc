@@ -17,22 +17,8 @@ create_generated_clock -name tap_clk -master_clock core -divide_by 1 \
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# margins
-set_clock_uncertainty -setup 22 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
-# The SRAM views are typical only, so they carry twice the derate.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -late -cell_check 1.10 $sram_cells
-
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
-set_load 10 [get_ports tap_*]
+# margins, derates, clock slew, drivers and loads
+source [file join [file dirname [info script]] bpp_margins.sdc]
 
 # core chains
 set core_outside [at_mean_arrival core]

@@ -30,6 +30,24 @@ puts "ENDPOINTS BEGIN"
 check_setup -unconstrained_endpoints -verbose
 puts "ENDPOINTS END"
 
+# List the ports without an input or output delay
+puts "PORT DELAYS BEGIN"
+check_setup -no_input_delay -no_output_delay -verbose
+puts "PORT DELAYS END"
+
+# List the ports that carry a clock definition. A forwarded clock has no
+# output delay, so the check leaves these ports out of the two lists above.
+puts "CLOCK PORTS BEGIN"
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[llength [get_ports -quiet $name]]} {
+      puts $name
+    }
+  }
+}
+puts "CLOCK PORTS END"
+
 # Check macros: fixed, on the core, clear of each other
 set core [$block getCoreArea]
 set bad_macros 0

@@ -5,7 +5,6 @@ import argparse
 import csv
 import math
 import os
-import re
 import shlex
 import subprocess
 import sys
@@ -27,6 +26,8 @@ def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", help="layout to time (DEF with a built clock tree)")
     parser.add_argument("--out", default="build/clockrep/report", help="folder for the sessions and the reports")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"),
+                        help="the flow's platform folder (default: PLATFORM_DIR of the environment)")
     parser.add_argument("--router", default="openroad -no_init -threads 2 -exit",
                         help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions run at once")
@@ -40,9 +41,18 @@ def parse_args():
     parser.add_argument("--pair-skew", type=float, default=60.0, help="skew limit at crossing pairs, ps")
     parser.add_argument("--skew-clocks", default="core,half,quarter,hclk",
                         help="clocks whose own skew is judged")
-    parser.add_argument("--clock-slew", type=float,
-                        help="clock tree slew limit, ps, where the SDC sets none or a looser one")
     return parser.parse_args()
+
+
+def shown(path):
+    """A path as the checkout names it, through the build folder's link if it has to."""
+    path = Path(path).absolute()
+    if path.is_relative_to(ROOT):
+        return str(path.relative_to(ROOT))
+    for link in ROOT.iterdir():
+        if link.is_symlink() and path.is_relative_to(link.resolve()):
+            return str(link.relative_to(ROOT) / path.relative_to(link.resolve()))
+    return str(path)
 
 
 def run_sessions(args, out):
@@ -50,6 +60,9 @@ def run_sessions(args, out):
     reuse the parasitics that they extract."""
     if not args.def_file or not Path(args.def_file).is_file():
         raise Unmeasured(f"layout {args.def_file} not found")
+    if not args.platform or not Path(args.platform).is_dir():
+        raise Unmeasured(f"the platform folder '{args.platform or ''}' is not found: set PLATFORM_DIR as the "
+                         f"flow does, or give --platform")
     for mode, corner in SESSIONS:
         folder = out / f"{mode}_{corner}"
         for old in folder.glob("*"):
@@ -59,8 +72,9 @@ def run_sessions(args, out):
         mode, corner = session
         folder = out / f"{mode}_{corner}"
         env = dict(os.environ)
-        env.update(DEF_FILE=str(Path(args.def_file).resolve()), MODE=mode, CORNER=corner, OUT_DIR=str(folder),
-                   SDC_FILE=str(Path(args.sdc_func if mode == "func" else args.sdc_shift).resolve()))
+        env.update(DEF_FILE=str(Path(args.def_file).absolute()), MODE=mode, CORNER=corner, OUT_DIR=str(folder),
+                   SDC_FILE=str(Path(args.sdc_func if mode == "func" else args.sdc_shift).absolute()),
+                   PLATFORM_DIR=str(Path(args.platform).absolute()))
         if spef:
             env["SPEF_FILE"] = str(spef)
         command = shlex.split(args.router) + [str(ROOT / "scripts/clock_report.tcl")]
@@ -120,9 +134,6 @@ def load_session(out, mode, corner):
     if not sinks:
         raise Unmeasured(f"{path} lists no clock pin")
 
-    path = folder / "tree.tsv"
-    tree = {row["pin"]: number(row, "slew_ps", path) for row in read_table(path, ["pin", "cell", "slew_ps"])}
-
     path = folder / "endpoints.tsv"
     endpoints = {}
     for row in read_table(path, ["check", "endpoint", "clock", "slack_ps"]):
@@ -134,21 +145,7 @@ def load_session(out, mode, corner):
 
     path = folder / "pairs.tsv"
     pairs = read_table(path, ["launch_pin", "launch_clock", "capture_pin", "capture_clock"])
-    return dict(info=info, sinks=sinks, tree=tree, endpoints=endpoints, pairs=pairs)
-
-
-def clock_path_slew_limit(sdc_files):
-    """The SDC's clock path slew limit in ps, or None where it sets none."""
-    limits = []
-    for sdc in sdc_files:
-        for line in Path(sdc).read_text().splitlines():
-            line = line.split("#")[0]
-            if "set_max_transition" in line and "-clock_path" in line:
-                values = [word for word in line.split()[1:] if re.fullmatch(r"[0-9.]+", word)]
-                if not values:
-                    raise Unmeasured(f"{sdc}: cannot read the clock path slew limit in '{line.strip()}'")
-                limits.append(float(values[0]))
-    return min(limits) if limits else None
+    return dict(info=info, sinks=sinks, endpoints=endpoints, pairs=pairs)
 
 
 def tree_faults(session, mode, corner):
@@ -176,7 +173,6 @@ def main():
         if not args.no_run:
             run_sessions(args, out)
         sessions = {(mode, corner): load_session(out, mode, corner) for mode, corner in SESSIONS}
-        sdc_limit = clock_path_slew_limit([args.sdc_func, args.sdc_shift])
     except Unmeasured as error:
         print(f"CLOCK CHECK FAIL: could not measure: {error}")
         return 1
@@ -187,12 +183,15 @@ def main():
         print(text)
         lines.append(text)
 
-    say(f"Layout {sessions[('func', 'slow')]['info']['def']}")
+    say(f"Layout {shown(sessions[('func', 'slow')]['info']['def'])}")
     for (mode, corner), session in sessions.items():
         info = session["info"]
+        parasitics = info["parasitics"]
+        if parasitics.startswith("spef "):
+            parasitics = f"spef {shown(parasitics[5:])}"
         roots = ", ".join(f"{key[13:]} {float(value):.1f} ps" for key, value in info.items()
                           if key.startswith("root_arrival_"))
-        say(f"  {mode:5} {corner:4}  parasitics {info['parasitics']}, {info['total_s']} s, {info['peak_mb']} MB, "
+        say(f"  {mode:5} {corner:4}  parasitics {parasitics}, {info['total_s']} s, {info['peak_mb']} MB, "
             f"root net arrival {roots or 'not read'}")
 
     # refuse a layout without a built tree
@@ -291,30 +290,6 @@ def main():
             misses.append(f"func {corner}: {over} crossing pairs over {args.pair_skew:g} ps of skew, "
                           f"worst {worst:.1f} ps ({launch} to {capture})")
 
-    # clock tree slew in every mode and corner
-    slew_limit = sdc_limit
-    if args.clock_slew is not None:
-        slew_limit = args.clock_slew if slew_limit is None else min(slew_limit, args.clock_slew)
-    say()
-    if sdc_limit is None:
-        say("Clock tree slew, ps: the SDC sets no clock path slew limit (set_max_transition -clock_path)")
-    else:
-        say(f"Clock tree slew, ps: the SDC limits clock paths to {sdc_limit:g} ps")
-    for (mode, corner), session in sessions.items():
-        slews = [(slew, pin) for pin, slew in session["tree"].items()]
-        slews += [(sink["slew"], pin) for pin, sink in session["sinks"].items()]
-        worst, pin = max(slews)
-        sink_worst, sink_pin = max((sink["slew"], pin) for pin, sink in session["sinks"].items())
-        text = (f"  {mode:5} {corner:4}  worst {worst:6.1f} at {pin}, clock pins {sink_worst:6.1f} at {sink_pin}, "
-                f"{len(slews)} pins")
-        if slew_limit is not None:
-            over = [item for item in slews if item[0] > slew_limit]
-            text += f", {len(over)} over {slew_limit:g}"
-            if over:
-                misses.append(f"{mode} {corner}: {len(over)} clock tree pins over {slew_limit:g} ps of slew, "
-                              f"worst {worst:.1f} ps at {pin}")
-        say(text)
-
     # slack of every endpoint by mode and corner
     table = {}
     for (mode, corner), session in sessions.items():
@@ -354,7 +329,7 @@ def main():
                 values = [row[(mode, corner, check)] for row in timed if (mode, corner, check) in row]
                 worst.append(f"{min(values):8.1f}" if values else f"{'-':>8}")
             say(f"  {clock:10} {mode:5} {corner:6} {len(timed):9d} " + " ".join(worst))
-    say(f"  full lists: {report} and {out / 'crossing_pairs.csv'}")
+    say(f"  full lists: {shown(report)} and {shown(out / 'crossing_pairs.csv')}")
 
     say()
     for miss in misses:

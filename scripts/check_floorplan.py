@@ -2,6 +2,7 @@
 # Floorplan and scan check of the placed design
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -441,8 +442,13 @@ def read_settings(paths):
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--config", default="flow/config.mk")
-parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
+parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"),
+                    help="the flow's platform folder (default: PLATFORM_DIR of the environment)")
 args = parser.parse_args()
+if not args.platform or not os.path.isdir(args.platform):
+    print(f"check_floorplan: FAIL, the platform folder '{args.platform or ''}' is not found: "
+          f"set PLATFORM_DIR as the flow does, or give --platform")
+    sys.exit(1)
 
 MACROS = {"fakeram_256x64", "fakeregfile_128x64"}
 lefs = [f"{args.platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]

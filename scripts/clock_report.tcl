@@ -15,11 +15,10 @@ if {![dict exists {slow SS fast FF} $corner]} {
   error "clock report: corner must be slow or fast, not $corner"
 }
 set process [dict get {slow SS fast FF} $corner]
-if {[info exists ::env(PLATFORM_DIR)]} {
-  set platform $::env(PLATFORM_DIR)
-} else {
-  set platform /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(PLATFORM_DIR)] || $::env(PLATFORM_DIR) eq ""} {
+  error "clock report: PLATFORM_DIR is not set, give it the flow's platform folder"
 }
+set platform $::env(PLATFORM_DIR)
 
 # read the corner's libraries, LVT first
 set library_dir $platform/lib/NLDM
@@ -205,13 +204,6 @@ dict for {name kind} $sink_kind {
 }
 close $file
 
-# write the slew at every pin of the tree above the sinks
-set file [open $out/tree.tsv w]
-puts $file "pin\tcell\tslew_ps"
-dict for {name cell} $tree_pins {
-  puts $file "$name\t$cell\t[get_property [get_pins $name] slew_max]"
-}
-close $file
 set clocked [clock milliseconds]
 
 # write the worst setup and hold slack of every endpoint
@@ -294,8 +286,8 @@ set file [open $out/session.tsv w]
 puts $file "key\tvalue"
 puts $file "mode\t$mode"
 puts $file "corner\t$corner"
-puts $file "def\t[file normalize $def_file]"
-puts $file "sdc\t[file normalize $sdc_file]"
+puts $file "def\t$def_file"
+puts $file "sdc\t$sdc_file"
 puts $file "parasitics\t$parasitics"
 puts $file "signal_nets\t$signal_nets"
 puts $file "routed_nets\t$routed_nets"

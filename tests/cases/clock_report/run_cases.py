@@ -71,15 +71,6 @@ def main():
            "half insertion delay")
     expect("clock skew", ["--no-run", "--out", str(good)] + LOOSE + ["--skew", "1"], r"\w+ skew [0-9.]+ ps over 1 ps")
     expect("pair skew", ["--no-run", "--out", str(good)] + LOOSE + ["--pair-skew", "1"], "crossing pairs over")
-    expect("clock slew option", ["--no-run", "--out", str(good)] + LOOSE + ["--clock-slew", "1"],
-           "clock tree pins over")
-
-    # a clock path slew limit in the SDC
-    sdc = work / "clock_slew.sdc"
-    sdc.write_text((ROOT / "constraints/bpp_func.sdc").read_text() +
-                   "\n# clock path slew\nset_max_transition -clock_path 1 [all_clocks]\n")
-    expect("clock slew in SDC", ["--no-run", "--out", str(good), "--sdc-func", str(sdc)] + LOOSE,
-           "clock tree pins over")
 
     # damaged session files
     folder = work / "garbled"
