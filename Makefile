@@ -33,12 +33,13 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
 all: place
 
 # synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL) $(SDC) tools/synth.tcl
+SDC_SOURCED = constraints/bpp_clocks_ports.sdc constraints/bpp_margins.sdc
+$(NETLIST): $(RTL) $(SDC) $(SDC_SOURCED) tools/synth.tcl
 	mkdir -p $(WORK)/synth
 	$(SYNTHESIS) $(NETLIST) $(WORK)/synth/reports $(SDC) $(RTL) 2>&1 | tee $(WORK)/synth/synth.log
 	@test -s $(NETLIST)
@@ -51,10 +52,11 @@ $(WORK)/views/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # floorplan: macro rows, channels and pins, then taps
 floorplan: $(RESULTS)/2_3_floorplan_tapcell.def
-$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) flow/config.mk $(WORK)/views/fakeregfile_128x64.lef
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(SDC_SOURCED) flow/config.mk $(WORK)/views/fakeregfile_128x64.lef
 	mkdir -p $(RESULTS) $(WORK)/logs
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC_SOURCED) $(RESULTS)/
 	$(ORFS) do-1_synth
 
 $(WORK)/floorplan/bpp_floorplan.def: $(NETLIST) flow/floorplan.py
@@ -106,10 +108,18 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.def
 	$(ORFS) do-5_1_grt
 	grep -i "overflow" $(WORK)/logs/asap7/bpp/base/5_1_grt.log | tail -3
 
-# detailed route and filler cells
+# detailed route and filler cells, then hold repair on the routed wires
+ECO_HOLD_MARGIN ?= 8
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_hold.tcl flow/hold_cells.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	ODB_FILE=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_ODB_FILE=$(CURDIR)/$(RESULTS)/5_4_eco.odb \
+	  REPORTS_DIR=$(CURDIR)/$(WORK)/reports/asap7/bpp/base PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_SDC_FILE=$(CURDIR)/$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS='$(DONT_USE)' \
+	  $(ROUTER) flow/eco_hold.tcl > $(WORK)/logs/5_4_eco.log
+	grep -E "^eco:|worst slack|Number of violations" $(WORK)/logs/5_4_eco.log | tail -8
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc
 
 # metal fill, final report, DEF and the merged GDS
 final: $(RESULTS)/6_final.gds
@@ -127,7 +137,7 @@ layout-checks: $(RESULTS)/6_final.gds
 	    SDC_FILE=$(CURDIR)/constraints/bpp_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(ROUTER) flow/layout_checks.tcl > $(WORK)/checks/layout_$${mode}_$${corner}.log || exit 1; \
 	done; done
-	python3 scripts/check_layout.py --drc $(WORK)/reports/asap7/bpp/base/5_route_drc.rpt $(LAYOUT_LOGS)
+	python3 scripts/check_layout.py --drc $(WORK)/reports/asap7/bpp/base/5_4_eco_drc.rpt $(LAYOUT_LOGS)
 
 # scan shift through every chain of the final netlist
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
@@ -148,13 +158,40 @@ check-final: $(RESULTS)/6_final.gds
 # clock tree limits and the crossing report of the final layout
 clock-report: $(RESULTS)/6_final.gds
 	python3 scripts/check_clocks.py --def $(RESULTS)/6_final.def --out $(WORK)/clockrep/report \
-	  --router "$(OPENROAD_EXE) -no_init -threads 2 -exit"
+	  --platform $(PLATFORM_DIR) --router "$(OPENROAD_EXE) -no_init -threads 2 -exit"
+
+# clock network slew of the final layout at every corner and mode
+clock-slew: $(RESULTS)/6_final.gds
+	python3 scripts/check_clock_slew.py --layout $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --out $(WORK)/clockslew --platform $(PLATFORM_DIR) --router "$(OPENROAD_EXE) -no_init -threads 1 -exit"
+
+# share of registers behind a functional clock gate, with its cases
+GATING_MIN ?= 90
+gating: $(RESULTS)/6_final.gds
+	sh tests/cases/gating/run_cases.sh $(WORK)/cases/gating
+	python3 scripts/check_gating.py --netlist $(RESULTS)/6_final.v --min-share $(GATING_MIN) \
+	  --list $(WORK)/gating_ungated.txt
+
+# placement picture coloured by unit, with the macros and pin edges
+units-picture: $(RESULTS)/6_final.gds
+	python3 scripts/unit_picture.py --def $(RESULTS)/6_final.def --platform $(PLATFORM_DIR) \
+	  --out $(WORK)/units_full.png
+	convert $(WORK)/units_full.png -colors 16 PNG8:$(WORK)/units.png
+
+# worst setup and hold paths of a sign-off run, as a table for its run record
+SIGNOFF_OUT ?= build/signoff/bpp
+worst-paths:
+	python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/timing --out $(WORK)/worst_paths.rst
+	sh tests/cases/worst_paths/run_cases.sh $(SIGNOFF_OUT)/timing $(WORK)/cases/worst_paths
 
 # the project's own checks seen failing on bad inputs
 check-cases: clock-report
-	sh tests/cases/layout/run_cases.sh $(WORK)/cases/layout
-	sh tests/cases/floorplan/run_cases.sh $(RESULTS)/3_place.def $(WORK)/cases/floorplan
-	python3 tests/cases/clock_report/run_cases.py --good $(WORK)/clockrep/report --layout $(RESULTS)/4_cts.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/cases/layout/run_cases.sh $(WORK)/cases/layout $(RESULTS)/6_final.odb \
+	  $(RESULTS)/6_final.spef "$(OPENROAD_EXE) -no_init -threads 1 -exit"
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/cases/floorplan/run_cases.sh $(RESULTS)/3_place.def $(WORK)/cases/floorplan
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/cases/clock_slew/run_cases.py --layout $(RESULTS)/6_final.odb \
+	  --spef $(RESULTS)/6_final.spef --router "$(OPENROAD_EXE) -no_init -threads 1 -exit" --work $(WORK)/cases/clock_slew
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/cases/clock_report/run_cases.py --good $(WORK)/clockrep/report --layout $(RESULTS)/4_cts.def \
 	  --placed $(RESULTS)/3_place.def --router "$(OPENROAD_EXE) -no_init -threads 2 -exit" --work $(WORK)/cases/clock
 
 # constraints and taps of the placed design
@@ -196,10 +233,10 @@ picture: $(RESULTS)/6_final.gds
 
 # continuous integration: the README's test command
 ci: function model-test place check-floorplan early final check-final layout-checks check-cases \
-    xcheck scan-flush equivalence-final
+    gating xcheck scan-flush equivalence-final
 
 # sign-off of a clean build: the whole sign-off run and the project's own checks
-signoff: final check-final layout-checks clock-report xcheck scan-flush equivalence-final
+signoff: final check-final layout-checks clock-report clock-slew gating xcheck scan-flush equivalence-final
 	signoff run signoff/bpp.toml -j 3 --out build/signoff/bpp
 
 clean-flow:

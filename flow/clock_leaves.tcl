@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # leaf cell beside each pin, driven from the leaf's own parent, puts the
 # macro at the depth and latency of the registers around it.
 set leaf_count 0
+set halfway_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -29,13 +30,29 @@ foreach inst [$block getInsts] {
     [$leaf findITerm Y] connect $leaf_net
     $iterm disconnect
     $iterm connect $leaf_net
+    # Beside the pin, unless the parent's driver is far: then halfway, so
+    # that neither wire is long enough to slow the edge past the limit.
     set box [$iterm getBBox]
-    $leaf setLocation [expr {[$box xMin] - 2 * [$block getDbUnitsPerMicron]}] [$box yMin]
+    set x [expr {[$box xMin] - 2 * [$block getDbUnitsPerMicron]}]
+    set y [$box yMin]
+    set parent_driver ""
+    foreach other [$parent getITerms] {
+      if {[$other isOutputSignal]} { set parent_driver [$other getInst] }
+    }
+    if {$parent_driver ne ""} {
+      lassign [$parent_driver getLocation] parent_x parent_y
+      if {abs($parent_x - $x) + abs($parent_y - $y) > 30 * [$block getDbUnitsPerMicron]} {
+        set x [expr {($parent_x + $x) / 2}]
+        set y [expr {($parent_y + $y) / 2}]
+        incr halfway_count
+      }
+    }
+    $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
     incr leaf_count
   }
 }
-puts "macro leaves: $leaf_count macro clock pins on leaves of their own"
+puts "macro leaves: $leaf_count macro clock pins on leaves of their own, $halfway_count placed halfway to a far parent"
 detailed_placement
 
 # Read the constraints again with the tree in place
@@ -47,6 +64,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 
 # Repair setup and hold against the built tree
+source [file dirname [info script]]/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

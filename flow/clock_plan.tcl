@@ -48,6 +48,42 @@ foreach gate $dividers {
   set x [expr {$x + 8 * $site_width}]
 }
 
+# Drive the forwarded clock to its port in stages
+# The tap gate sits at the trunk end, half the die away from the tap_clk
+# port. One wire across that distance gave 94 ps of slew at the slow corner
+# at the port buffer's input, so repeaters split it into pieces of at most
+# 40 um.
+set tap_net [[[lindex $dividers 2] findITerm GCLK] getNet]
+set port_load ""
+foreach iterm [$tap_net getITerms] {
+  if {[$iterm isInputSignal]} { set port_load $iterm }
+}
+if {$port_load eq "" || [llength [$tap_net getITerms]] != 2} {
+  error "clock plan: the tap gate should drive one port buffer alone"
+}
+lassign [[lindex $dividers 2] getLocation] from_x from_y
+lassign [[$port_load getInst] getLocation] to_x to_y
+set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+set stages [expr {int(ceil($length / (40.0 * $dbu)))}]
+set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set driver_net $tap_net
+for {set stage 1} {$stage < $stages} {incr stage} {
+  set repeater [odb::dbInst_create $block $repeater_master clock_tap_repeater_$stage]
+  set next_net [odb::dbNet_create $block clock_tap_stage_$stage]
+  $next_net setSigType CLOCK
+  [$repeater findITerm A] connect $driver_net
+  [$repeater findITerm Y] connect $next_net
+  set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
+  set y [expr {$from_y + ($to_y - $from_y) * $stage / $stages}]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set_dont_touch [get_cells clock_tap_repeater_$stage]
+  set driver_net $next_net
+}
+$port_load disconnect
+$port_load connect $driver_net
+puts "clock plan: tap_clk driven to its port in $stages stages over [expr {$length / double($dbu)}] um"
+
 # Add the matching stage for the core branches
 # A buffer beside the divider gates drives every other core sink, so that
 # core and the divided clocks leave the trunk at the same depth.

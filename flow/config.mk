@@ -52,8 +52,14 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 
-# Hold repair keeps 10 ps in hand (the kit's Liberty is in ps).
-export HOLD_SLACK_MARGIN = 10
+# Hold repair after the tree and after global routing keeps 5 ps in hand
+# (the kit's Liberty is in ps). At 10 ps it buffered some 9,000 register
+# pairs of the delay lines and chains that sign-off passes unbuffered. The
+# routed layout is repaired again on extracted wires (flow/eco_hold.tcl).
+export HOLD_SLACK_MARGIN = 5
+
+# global routing: the kit's delay cells join the hold repair
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hold_cells.tcl
 
 # clock tree: divider gates and the matching stage at the trunk end, macros
 # hung on their input registers' leaves, constraints read again for repair

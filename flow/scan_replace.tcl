@@ -43,5 +43,33 @@ foreach inst [$block getInsts] {
   [$inst findITerm SE] connect $scan_en
   incr swapped
 }
+# Open the inferred clock gates in test mode
+# Synthesis ties the test enable of the gates that it infers low. Each one
+# takes test_mode instead, as the RTL's own gates do, so that every register
+# shifts in test mode.
+set test_mode [[$block findBTerm test_mode] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq $test_mode} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    utl::error FLW 904 "clock gate [$inst getName] has a test enable that is neither test_mode nor tied low"
+  }
+  $enable disconnect
+  $enable connect $test_mode
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  incr opened
+}
+utl::info FLW 905 "scan: $opened inferred clock gates opened by test_mode"
+
 global_connect
 utl::info FLW 903 "scan: $swapped flops swapped for scan flops, $kept flops with asynchronous clear kept"
