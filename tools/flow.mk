@@ -14,7 +14,10 @@ ROUTER = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
 # specification's 60 ps.
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                 BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 35 -buf_list {$(CLOCK_BUFFERS)}
+# The tree aims at 40 ps at the register pins, two thirds of the SDC's
+# clock-path limit of 60 ps, which it would otherwise take as its aim.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 35 -max_slew 40 \
+                  -buf_list {$(CLOCK_BUFFERS)}
 
 # equivalence check: netlist, synthesis stages, sources
 EQUIVALENCE      = tools/equivalence.sh

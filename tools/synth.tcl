@@ -45,6 +45,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Gate the clock of enabled register banks of four bits or more, below the
+# RTL's own unit gates. The layout ties their test enable to test_mode.
+set_clock_gating -min_bits 4
+
 # read the design and the flow's constraints
 read_rtl -top bpp -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
