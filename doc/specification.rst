@@ -696,6 +696,143 @@ other's reset through a 2-stage synchronizer. Because the indication is
 shorter than the toggle, a side always learns of the other's reset before it
 sees the toggle that the reset causes (design review, case R2-4).
 
+Clock gating
+------------
+
+Each unit takes its clock through a gate of its own, ``u_unit_gate``, an
+integrated clock gate that opens while the unit has work and closes while it
+is idle between bursts. The gate samples its enable, ``unit_clock_enable``,
+while its clock is low, so the enable for an edge is formed in the cycle
+before it, from registers on the free clock and from ports. Every gate also
+opens in reset, so that the synchronous resets take effect. A register that
+is read only together with its valid loads only with it, so that the gate
+need not open for it otherwise (the sample and burst id registers of capture,
+the read address of the estimate store, the phasor table address and phasor
+register of the inverter, and the pair counter of the peak search).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 9 46 28
+
+   * - Unit
+     - Clock
+     - Gate opens for
+     - Gate closed
+   * - ``capture``
+     - core
+     - ``burst_window``, a window rise, a filling bank, a bank taken or
+       released
+     - between windows, no bank filling
+   * - ``sample_store``
+     - core
+     - ``pass_start``, a forward pass and its sample stream, a bank write and
+       the edge after it
+     - no pass and no write
+   * - ``fft``
+     - core
+     - an input beat, a block in flight (the enable of the delay-line gate)
+     - no block in flight
+   * - ``spectra_store``
+     - core
+     - engine output, a diagonal write, a spectra read, one edge after a
+       request and two after a read
+     - no access
+   * - ``correlator``
+     - core
+     - a Y block, its pending and running read run until the pipeline has
+       drained, the inverse input, a preamble table access and the two edges
+       after it
+     - no run, no inverse block, no table access
+   * - ``estimate_store``, write
+     - core
+     - a correlator write and the edge after it
+     - no write
+   * - ``estimate_store``, read (``u_unit_gate_half``)
+     - half
+     - a read by the owner of the store, correlator or inverter, and the edge
+       after it
+     - no read
+   * - ``peak``
+     - core
+     - an inverse beat until the pipeline has drained, the result, the
+       release of the hand-off register
+     - no inverse block, hand-off unchanged
+   * - ``control``
+     - core
+     - a pass start, a sequencer state other than idle, ``diag_done``,
+       ``peak_done``, the engine feed and the edge after it, an inverter
+       start
+     - block idle, no event
+   * - ``inverter``
+     - half
+     - ``inv_start``, a pass and the 16 half edges after it, in which the
+       lanes settle, a phasor table access and the edge after it
+     - no pass and no table access
+   * - ``tap_buffer``
+     - half
+     - the macros' chip enable, a write by the inverter or a read by the tap
+       port
+     - no access
+   * - ``tap_port``
+     - quarter
+     - tap buffer and hand-off register both full, a port state other than
+       idle
+     - port idle, not both full
+   * - ``ahb``
+     - hclk
+     - an address phase, a transfer until its response, an ERROR response
+     - between transfers
+   * - ``bridge``, core side
+     - core
+     - a request waiting at the synchronizer, a request being served
+     - no request
+
+Below the unit gates, synthesis infers a gate for every register bank of at
+least 4 bits that is written with an enable (``if (load) q <= d``). The
+width follows from the cells. A gate (``ICGx1``, 0.262 um2) replaces one hold
+multiplexer per bit (an ``AO22x1``, 0.131 um2), so it pays for its area from
+2 bits on. Twice that covers its place in the clock tree and the delay cell
+that its enable may need for hold. In clock power a gate breaks even sooner,
+because a bank that is written rarely then stops taking every edge.
+
+Each macro takes its clock from the gate of the registers that drive its
+inputs, so it sits at their depth in the tree. The estimate store's read clock
+serves the correlator and the inverter, so it has a gate of its own that opens
+for a read of either. The tap buffer has no registers, but its macros are
+written by the inverter and read by the tap port, so they get a gate that opens
+with their chip enable.
+
+These registers stay on the free clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Reason
+   * - Synchronizers of the bridge and of the resets
+     - They must sample every edge.
+   * - Phase counter and the quarter-edge counter
+     - They make the divided clocks and release the resets.
+   * - Register file, table loader and counters (``bpp_control_registers``)
+     - They are written with enables, so synthesis gates their banks.
+   * - Pin registers ``rx_valid_q`` and ``burst_window_q``, and the window's
+       previous value
+     - They take the ports in every cycle.
+   * - The registers that form the enables: the run, pass and sequencer
+       states, stage valids, drain counters and the flags that hold a gate
+       open for an edge after a request, from 2 to 34 in a unit
+     - A gate must not hold the registers that open it.
+   * - The bridge's hclk side: ``pending``, ``req_toggle``, ``acc_done``,
+       ``acc_error`` and ``last_ack``
+     - Five registers, of which a gate would take two.
+
+A synthesis of this RTL has 28,361 registers. Of these, 27,944 (98.5%) sit
+behind a unit gate, 19,031 of them also behind the engine's delay-line gate,
+301 sit behind gates that synthesis infers alone, and 116 take a free clock.
+
+Every gate, the unit gates included, opens while ``test_mode`` is high.
+
 Resets
 ======
 
@@ -826,8 +963,10 @@ Test
 ====
 
 The block has full scan with muxed scan flops. ``test_mode`` forces every
-clock gate on, so in shift all core, half and quarter registers shift on
-``core_clk``. Shift runs at 100 MHz on ``core_clk`` and ``hclk``. In the
+clock gate on, the divider gates, the unit gates, the engine's delay-line gate
+and the gates that synthesis infers alike. In shift, all core, half and
+quarter registers therefore shift on ``core_clk`` and the AHB registers on
+``hclk``. Shift runs at 100 MHz on ``core_clk`` and ``hclk``. In the
 shift mode the divided clocks are not defined, because their gates are forced
 on.
 
@@ -1016,13 +1155,27 @@ The tree must meet these limits at the slow and the fast corner:
      - at most 60 ps
    * - Setup and hold uncertainty
      - 22 ps and 10 ps
+   * - Slew at every pin of the clock network, each mode and corner
+     - at most 60 ps
+
+The slew limit is that of sign-off at the register clock pins, held at the
+slow corner, where edges are slowest, and at every pin of the tree, gates and
+the ``tap_clk`` port included, because a slow edge inside the tree widens the
+spread of arrivals at both corners. The constraints set it with
+``set_max_transition -clock_path``. The tree builder aims at 40 ps at the
+register pins, which leaves a third for routing and the slow corner.
 
 The tree is a trunk from ``core_clk`` on the south edge to the centre of the
 middle band. The half, quarter and ``tap_clk`` gates sit at the end of the
 trunk. Core branches take one matching stage there, so that both families
-leave the trunk at the same depth. The functional clock gates, such as the one
-for the engine's delay lines, sit below that. The crossing registers sit in the
-east half of the middle band, where the divided clocks must arrive within
+leave the trunk at the same depth. The unit gates sit below that, those of
+core units below the matching stage and those of half and quarter units below
+the half and quarter gates. The engine's delay-line gate sits beside the
+engine's unit gate, below the matching stage, and its enable implies the
+unit's. With it below the unit gate, the core insertion delay at the tree
+reached 383 ps (run cts-5), over the limit. The gates that synthesis infers
+sit below the unit gate of their unit. The crossing registers sit in the east
+half of the middle band, where the divided clocks must arrive within
 60 ps of core. The registers of each port interface get balanced leaves,
 because the port budgets count from their mean clock arrival.
 
@@ -1031,9 +1184,27 @@ an offset large enough for their 50 ps hold would take 45 to 55 ps at the slow
 corner, nearly the whole 60 ps skew limit (design review, DR-12). Instead,
 each macro clock pin gets a leaf of its own, a copy of the leaf cell that
 clocks the registers around it, driven from the same parent and placed beside
-the pin. The macro then sits at the depth and latency of its input registers.
+the pin. Where that parent's driver lies more than 30 um away, the copy sits
+halfway instead, so that neither wire slows the edge past the slew limit. The
+macro then sits at the depth and latency of its input registers.
 That leaves about 20 ps of hold per input, which one delay cell covers, and
 3,000 to 6,000 such cells (estimate) are budgeted in the area.
+
+The ``tap_clk`` gate sits at the trunk end, about 130 um from the ``tap_clk``
+port on the east edge. Its output reaches the port through repeaters at most
+40 um apart, because one wire over that distance gave 94 ps of slew at the
+slow corner (run route-7).
+
+Hold is repaired three times. After the tree and after global routing, the
+repair keeps 5 ps in hand, with the kit's delay cells (``HB1xp67`` to
+``HB4xp67``) allowed. On the routed layout, a last repair at the fast corner
+on extracted wires keeps 8 ps in hand, so that sign-off, whose extraction read
+up to 3 ps less on the worst path, keeps at least 5 ps. The block is placed
+eight times on the chip, and flat timing at the top can read hold inside a
+block a few ps worse than the block alone, so these 5 ps are the block's
+allowance for that. A margin of 10 ps after the tree buffered some 13,000
+register pairs of the delay lines and the scan chains, most of which need no
+cell at sign-off.
 
 Hanging each macro directly on the leaf net of its input registers was tried
 first and failed: the ten estimate macros share their read-address registers,

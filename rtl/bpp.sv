@@ -229,6 +229,7 @@ module bpp
   bpp_ahb u_ahb (
     .hclk      (hclk),
     .hresetn   (hresetn),
+    .test_mode (test_mode),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),
@@ -260,6 +261,7 @@ module bpp
     .acc_error     (acc_error),
     .core_clk      (core_clk),
     .rst_n         (reset_block_n),
+    .test_mode     (test_mode),
     .reg_req       (reg_req),
     .reg_addr      (reg_addr),
     .reg_write     (reg_write),
@@ -272,6 +274,7 @@ module bpp
   bpp_capture u_capture (
     .clk           (core_clk),
     .rst_n         (reset_block_n),
+    .test_mode     (test_mode),
     .rx_valid      (rx_valid),
     .rx_data       (rx_data),
     .rx_burst_id   (rx_burst_id),
@@ -295,6 +298,7 @@ module bpp
   bpp_sample_store u_sample_store (
     .clk        (core_clk),
     .rst_n      (reset_block_n),
+    .test_mode  (test_mode),
     .wr_en      (wr_en),
     .wr_bank    (wr_bank),
     .wr_addr    (wr_addr),
@@ -338,6 +342,7 @@ module bpp
   bpp_spectra_store u_spectra_store (
     .clk       (core_clk),
     .rst_n     (reset_block_n),
+    .test_mode (test_mode),
     .eng_valid (fft_out_valid),
     .eng_start (fft_out_start),
     .eng_tag   (fft_out_tag),
@@ -359,6 +364,7 @@ module bpp
   bpp_correlator u_correlator (
     .clk        (core_clk),
     .rst_n      (reset_block_n),
+    .test_mode  (test_mode),
     .phase      (phase),
     .eng_valid  (fft_out_valid),
     .eng_start  (fft_out_start),
@@ -400,6 +406,7 @@ module bpp
     .core_clk       (core_clk),
     .half_clk       (half_clk),
     .rst_n          (reset_block_n),
+    .test_mode      (test_mode),
     .owner_inverter (est_owner_inverter),
     .wr_en          (est_we),
     .wr_pair        (est_wpair),
@@ -416,6 +423,7 @@ module bpp
   bpp_peak u_peak (
     .clk              (core_clk),
     .rst_n            (reset_block_n),
+    .test_mode        (test_mode),
     .eng_valid        (fft_out_valid),
     .eng_start        (fft_out_start),
     .eng_tag          (fft_out_tag),
@@ -439,6 +447,7 @@ module bpp
   bpp_control u_control (
     .clk                (core_clk),
     .rst_n              (reset_block_n),
+    .test_mode          (test_mode),
     .phase              (phase),
     .reg_req            (reg_req),
     .reg_addr           (reg_addr),
@@ -513,6 +522,7 @@ module bpp
   bpp_inverter u_inverter (
     .half_clk     (half_clk),
     .rst_n        (reset_block_n),
+    .test_mode    (test_mode),
     .inv_start    (inv_start),
     .tap_gain     (tap_gain),
     .inv_est_done (inv_est_done),
@@ -534,6 +544,7 @@ module bpp
 
   bpp_tap_buffer u_tap_buffer (
     .half_clk    (half_clk),
+    .test_mode   (test_mode),
     .tb_we       (tb_we),
     .tb_addr     (tb_addr),
     .tb_wdata    (tb_wdata),
@@ -546,6 +557,7 @@ module bpp
   bpp_tap_port u_tap_port (
     .quarter_clk      (quarter_clk),
     .rst_n            (reset_block_n),
+    .test_mode        (test_mode),
     .tb_full          (tb_full),
     .handoff_full     (handoff_full),
     .handoff_offset   (handoff_offset),

@@ -3,6 +3,7 @@
 module bpp_ahb (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        test_mode,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -44,6 +45,8 @@ module bpp_ahb (
   logic   mapped;
   logic   writable;
   logic   address_error;
+  logic   unit_clock_enable;
+  logic   unit_clk;
 
   // Decode the address phase
   assign address_valid = hsel & hready & htrans[1];
@@ -70,8 +73,20 @@ module bpp_ahb (
                        | (hsize != SIZE_WORD)
                        | (hwrite & ~writable);
 
+  // Open the unit clock in reset, for a transfer until its response, and
+  // for the return of the response to OKAY. The state and the response stay
+  // on the free clock.
+  assign unit_clock_enable = ~hresetn | address_valid | (state != STATE_IDLE) | hresp;
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (hclk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
   // Capture the transfer
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge unit_clk) begin
     if (address_valid) begin
       acc_addr  <= haddr;
       acc_write <= hwrite;
@@ -82,32 +97,54 @@ module bpp_ahb (
   // The bus reset is sampled here as a synchronous input, as AHB releases it
   // on a clock edge, so a transfer in the first cycle after it rises is taken.
   always_ff @(posedge hclk) begin
-    acc_valid <= 1'b0;
-
     if (!hresetn) begin
-      state     <= STATE_IDLE;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
-      hrdata    <= '0;
+      state <= STATE_IDLE;
+      hresp <= 1'b0;
     end else begin
       unique case (state)
         STATE_IDLE: begin
           if (address_valid && address_error) begin
-            state     <= STATE_ERROR;
-            hreadyout <= 1'b0;
-            hresp     <= 1'b1;
+            state <= STATE_ERROR;
+            hresp <= 1'b1;
           end else if (address_valid) begin
-            state     <= STATE_WDATA;
-            hreadyout <= 1'b0;
-            hresp     <= 1'b0;
+            state <= STATE_WDATA;
+            hresp <= 1'b0;
           end else begin
-            hreadyout <= 1'b1;
-            hresp     <= 1'b0;
+            hresp <= 1'b0;
           end
         end
 
         STATE_WDATA: begin
-          state     <= STATE_BRIDGE;
+          state <= STATE_BRIDGE;
+        end
+
+        STATE_BRIDGE: begin
+          if (acc_done) begin
+            state <= acc_error ? STATE_ERROR : STATE_IDLE;
+            hresp <= acc_error;
+          end
+        end
+
+        STATE_ERROR: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    acc_valid <= 1'b0;
+
+    if (!hresetn) begin
+      hreadyout <= 1'b1;
+      hrdata    <= '0;
+    end else begin
+      unique case (state)
+        STATE_IDLE: begin
+          hreadyout <= ~address_valid;
+        end
+
+        STATE_WDATA: begin
           acc_valid <= 1'b1;
           if (acc_write) begin
             acc_wdata <= hwdata;
@@ -116,9 +153,7 @@ module bpp_ahb (
 
         STATE_BRIDGE: begin
           if (acc_done) begin
-            state     <= acc_error ? STATE_ERROR : STATE_IDLE;
             hreadyout <= ~acc_error;
-            hresp     <= acc_error;
             if (!acc_write && !acc_error) begin
               hrdata <= acc_rdata;
             end
@@ -126,11 +161,33 @@ module bpp_ahb (
         end
 
         STATE_ERROR: begin
-          state     <= STATE_IDLE;
           hreadyout <= 1'b1;
         end
       endcase
     end
   end
+
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // unit clock open for every load, from the registers' own conditions
+  assert property (@(posedge hclk) disable iff (!reset_seen) !hresetn |-> unit_clock_enable);
+  assert property (@(posedge hclk) disable iff (!hresetn || !reset_seen)
+    address_valid || acc_valid != (state == STATE_WDATA) || state == STATE_WDATA
+    || (state == STATE_BRIDGE && acc_done) || state == STATE_ERROR
+    || (state == STATE_IDLE && hreadyout != ~address_valid) |-> unit_clock_enable);
+
+  // unit clock closed between transfers
+  assert property (@(posedge hclk) disable iff (!hresetn || !reset_seen)
+    state == STATE_IDLE && !address_valid && hreadyout && !hresp && !acc_valid |-> !unit_clock_enable);
 
 endmodule

@@ -12,6 +12,7 @@ module bpp_bridge (
   output logic        acc_error,
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        reg_req,
   output logic [15:0] reg_addr,
   output logic        reg_write,
@@ -39,6 +40,8 @@ module bpp_bridge (
   logic        request_seen;
   logic [31:0] resp_rdata;
   logic        resp_error;
+  logic        unit_clock_enable;
+  logic        unit_clk;
 
   // Synchronize the acknowledge and the core reset into hclk
   bpp_sync #(
@@ -122,10 +125,31 @@ module bpp_bridge (
 
   assign request_seen = ~busy & bus_up & (req_sync ^ last_req);
 
+  // Open the core side's unit clock in reset, while a request waits at the
+  // synchronizer and until it is served. The busy flag and the last seen
+  // request stay on the free clock, as do the synchronizers.
+  assign unit_clock_enable = ~rst_n | busy | (req_sync ^ last_req);
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (core_clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
   // Serve one request at a time
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
+      busy <= 1'b0;
+    end else if (request_seen) begin
+      busy <= 1'b1;
+    end else if (busy && reg_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
       aborted    <= 1'b0;
       reg_req    <= 1'b0;
       ack_toggle <= 1'b0;
@@ -133,7 +157,6 @@ module bpp_bridge (
       reg_req <= request_seen;
 
       if (request_seen) begin
-        busy    <= 1'b1;
         aborted <= 1'b0;
       end else if (busy) begin
         if (!bus_up) begin
@@ -142,7 +165,6 @@ module bpp_bridge (
 
         // Answer only a bus side that has stayed out of reset since the request
         if (reg_done) begin
-          busy <= 1'b0;
           if (bus_up && !aborted) begin
             ack_toggle <= ~ack_toggle;
           end
@@ -160,7 +182,7 @@ module bpp_bridge (
   end
 
   // Capture the request
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (request_seen) begin
       reg_addr  <= acc_addr;
       reg_write <= acc_write;
@@ -169,11 +191,32 @@ module bpp_bridge (
   end
 
   // Hold the response for the bus side
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (busy && reg_done) begin
       resp_rdata <= reg_rdata;
       resp_error <= reg_error;
     end
   end
+
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // core side's unit clock open for every load, from the registers' own conditions
+  assert property (@(posedge core_clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    request_seen || reg_req || (busy && (!bus_up || reg_done)) |-> unit_clock_enable);
+
+  // core side's unit clock closed while no request waits or runs
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    !busy && !reg_req && req_sync == last_req |-> !unit_clock_enable);
 
 endmodule

@@ -3,6 +3,7 @@
 module bpp_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         rx_valid,
   input  logic [255:0] rx_data,
@@ -54,6 +55,8 @@ module bpp_capture (
   logic [1:0]   state_next [2];
   logic         head_next;
   logic         read_bank;
+  logic         unit_clock_enable;
+  logic         unit_clk;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -66,9 +69,18 @@ module bpp_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    rx_data_q     <= rx_data;
-    rx_burst_id_q <= rx_burst_id;
+  // Take the data only inside a window, and the id in every window cycle,
+  // so that the id of a rise is the one of its own cycle.
+  always_ff @(posedge unit_clk) begin
+    if (rx_valid && burst_window) begin
+      rx_data_q <= rx_data;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (burst_window) begin
+      rx_burst_id_q <= rx_burst_id;
+    end
   end
 
   // window rise, armed only by a low level seen while enabled
@@ -93,7 +105,17 @@ module bpp_capture (
   assign fill_last  = fill_beat & (beat == 8'd255);
   assign fill_short = filling & ~burst_window_q;
 
-  always_ff @(posedge clk) begin
+  // open the unit clock in reset, inside a window and while a bank changes
+  assign unit_clock_enable = ~rst_n | burst_window | rise | filling | bank_take | bank_release;
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       beat      <= 8'd0;
       fill_bank <= 1'b0;
@@ -105,7 +127,7 @@ module bpp_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (claim) begin
       burst_id[claim_bank] <= rx_burst_id_q;
     end
@@ -148,13 +170,12 @@ module bpp_capture (
   end
 
   // Decode the flags from the next state, so that the write path starts at registers.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state[0]     <= FREE;
       state[1]     <= FREE;
       bank_free[0] <= 1'b1;
       bank_free[1] <= 1'b1;
-      filling      <= 1'b0;
       head_bank    <= 1'b0;
       head_full    <= 1'b0;
     end else begin
@@ -162,13 +183,21 @@ module bpp_capture (
       state[1]     <= state_next[1];
       bank_free[0] <= (state_next[0] == FREE);
       bank_free[1] <= (state_next[1] == FREE);
-      filling      <= (state_next[0] == FILLING) | (state_next[1] == FILLING);
       head_bank    <= head_next;
       head_full    <= (state_next[head_next] == FULL);
     end
   end
 
+  // The filling flag opens the unit clock, so it stays on the free clock.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling <= 1'b0;
+    end else begin
+      filling <= (state_next[0] == FILLING) | (state_next[1] == FILLING);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_bank <= 1'b0;
     end else if (bank_take) begin
@@ -198,8 +227,35 @@ module bpp_capture (
     end
   end
 
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // interlock checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(claim && filling));
-  assert property (@(posedge clk) disable iff (!rst_n) bank_take |-> head_full);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(claim && filling));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_take |-> head_full);
+
+  // unit clock open for every load, from the registers' own conditions
+  assert property (@(posedge clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) rx_valid && burst_window |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) burst_window |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) claim || fill_beat || bank_take |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    state_next[0] != state[0] || state_next[1] != state[1] || head_next != head_bank
+    || bank_free[0] != (state_next[0] == FREE) || bank_free[1] != (state_next[1] == FREE)
+    || head_full != (state_next[head_next] == FULL) |-> unit_clock_enable);
+
+  // unit clock closed between bursts
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    state[0] != FILLING && state[1] != FILLING && !burst_window && !burst_window_q && !bank_take && !bank_release
+    |-> !unit_clock_enable);
 
 endmodule

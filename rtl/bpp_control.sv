@@ -5,6 +5,7 @@ module bpp_control
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [1:0]       phase,
 
   // register access from the bridge
@@ -131,6 +132,8 @@ module bpp_control
   logic       start_inverter;
   logic       idle;
   logic [4:0] tap_gain;
+  logic       unit_clock_enable;
+  logic       unit_clk;
 
   // phase decode for the divided clocks
   assign half_next   = phase[0];
@@ -147,22 +150,29 @@ module bpp_control
   assign start_ifft     = (seq_state == SEQ_WAIT_DIAG) & diag_ready & ~handoff_full & ~ifft_pending;
   assign start_inverter = half_now & (est_state == EST_FULL) & (tb_state == TB_FREE);
 
+  // Open the unit clock in reset, for a pass of the sequencer, for the
+  // engine feed and its last edge, and for the events that the sequencer
+  // takes. The sequencer state, the resource states, the feed's valid and
+  // the inverter start stay on the free clock.
+  assign unit_clock_enable = ~rst_n | start_pass | (seq_state != SEQ_IDLE) | diag_done | peak_done
+                           | smp_valid | ifft_valid | fft_in_valid | start_inverter;
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
   // pass sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_state  <= SEQ_IDLE;
-      pass_start <= 1'b0;
-      pass_bank  <= 1'b0;
-      ifft_start <= 1'b0;
-      ifft_count <= 8'd0;
+      seq_state <= SEQ_IDLE;
     end else begin
-      pass_start <= start_pass;
-      ifft_start <= start_ifft;
       case (seq_state)
         SEQ_IDLE: begin
           if (start_pass) begin
             seq_state <= SEQ_FORWARD;
-            pass_bank <= head_bank;
           end
         end
         SEQ_FORWARD: begin
@@ -172,36 +182,52 @@ module bpp_control
         end
         SEQ_WAIT_DIAG: begin
           if (start_ifft) begin
-            seq_state  <= SEQ_IFFT;
-            ifft_count <= 8'd0;
+            seq_state <= SEQ_IFFT;
           end
         end
         SEQ_IFFT: begin
-          if (ifft_valid) begin
-            ifft_count <= ifft_count + 8'd1;
-            if (ifft_count == 8'd255) begin
-              seq_state <= SEQ_IDLE;
-            end
+          if (ifft_valid && ifft_count == 8'd255) begin
+            seq_state <= SEQ_IDLE;
           end
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      pass_start <= 1'b0;
+      pass_bank  <= 1'b0;
+      ifft_start <= 1'b0;
+      ifft_count <= 8'd0;
+    end else begin
+      pass_start <= start_pass;
+      ifft_start <= start_ifft;
+      if (start_pass) begin
+        pass_bank <= head_bank;
+      end
+      if (start_ifft) begin
+        ifft_count <= 8'd0;
+      end else if (seq_state == SEQ_IFFT && ifft_valid) begin
+        ifft_count <= ifft_count + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (start_pass) begin
       pass_burst_id <= head_burst_id;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start_ifft) begin
       ifft_burst_id <= pass_burst_id;
     end
   end
 
   // diagonal sums written, inverse transform outstanding
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       diag_ready   <= 1'b0;
       ifft_pending <= 1'b0;
@@ -230,7 +256,7 @@ module bpp_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (ifft_valid) begin
       fft_in_tag     <= 5'b10000;
       fft_in_inverse <= 1'b1;
@@ -321,7 +347,7 @@ module bpp_control
   end
 
   // a TAP_GAIN write takes effect from the next inverter pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       pass_gain <= 5'd24;
     end else if (start_inverter) begin
@@ -375,14 +401,46 @@ module bpp_control
     .phasor_rdata (phasor_rdata)
   );
 
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // interlock checks
-  assert property (@(posedge clk) disable iff (!rst_n) est_full |-> est_state == EST_ACCUM);
-  assert property (@(posedge clk) disable iff (!rst_n) inv_est_done_event |-> est_state == EST_READING);
-  assert property (@(posedge clk) disable iff (!rst_n) inv_done_event |-> tb_state == TB_WRITING);
-  assert property (@(posedge clk) disable iff (!rst_n) tap_sent_event |-> tb_state == TB_FULL && handoff_full);
-  assert property (@(posedge clk) disable iff (!rst_n) pass_done |-> seq_state == SEQ_FORWARD);
-  assert property (@(posedge clk) disable iff (!rst_n) !(smp_valid && ifft_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) inv_start |-> half_next);
-  assert property (@(posedge clk) disable iff (!rst_n) phasor_en |-> half_next);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) est_full |-> est_state == EST_ACCUM);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) inv_est_done_event |-> est_state == EST_READING);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) inv_done_event |-> tb_state == TB_WRITING);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tap_sent_event |-> tb_state == TB_FULL && handoff_full);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_done |-> seq_state == SEQ_FORWARD);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(smp_valid && ifft_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) inv_start |-> half_next);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) phasor_en |-> half_next);
+
+  // unit clock open for every load, from the registers' own conditions
+  assert property (@(posedge clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    pass_start != start_pass || ifft_start != start_ifft || start_pass || start_ifft
+    || (seq_state == SEQ_IFFT && ifft_valid) |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    diag_done || start_ifft || (peak_done && ifft_pending) || start_inverter |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ifft_valid != fft_in_inverse
+    || (ifft_valid ? {fft_in_tag, fft_in_a_re, fft_in_a_im, fft_in_b_re, fft_in_b_im}
+                     != {5'b10000, ifft_a_re, ifft_a_im, ifft_b_re, ifft_b_im}
+                   : {fft_in_tag, fft_in_a_re, fft_in_a_im, fft_in_b_re, fft_in_b_im}
+                     != {1'b0, smp_pol, smp_block, smp_a_re, smp_a_im, smp_b_re, smp_b_im})
+    |-> unit_clock_enable);
+
+  // unit clock closed while the block is idle and no event comes
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    idle && seq_state == SEQ_IDLE && !start_pass && !diag_done && !peak_done && !smp_valid && !ifft_valid
+    |-> !unit_clock_enable);
 
 endmodule

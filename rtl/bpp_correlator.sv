@@ -5,6 +5,7 @@ module bpp_correlator
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [1:0]       phase,
 
   // engine output tags
@@ -119,10 +120,45 @@ module bpp_correlator
   logic [159:0]      lane_estimate [BIN_LANES];
   logic [31:0]       lane_diag [BIN_LANES];
 
+  logic              stage_any;
+  logic [1:0]        table_delayed;
+  logic              unit_clock_enable;
+  logic              unit_clk;
+
   // accumulate every Y block but the straddling one
   assign half_next = phase[0];
   assign y_block   = eng_valid & eng_start & ~eng_tag[4] & eng_tag[3] & (eng_tag[2:0] != 3'd3);
   assign x_block   = eng_valid & eng_start & ~eng_tag[4] & ~eng_tag[3];
+
+  // Open the unit clock in reset, for a Y block and its run until the
+  // pipeline has drained, for the inverse input, and for a table access and
+  // the two edges at which the macro and its read register take it. The run
+  // flags, the stage valids and the inverse input stay on the free clock.
+  always_comb begin
+    stage_any = 1'b0;
+    for (int k = 1; k <= DEPTH; k++) begin
+      stage_any = stage_any | stage_valid[k];
+    end
+  end
+
+  assign unit_clock_enable = ~rst_n | y_block | pending | run | stage_any | ifft_stage[3]
+                           | pre_en | table_delayed[0] | table_delayed[1];
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  // A table write needs no edge for read data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_delayed <= 2'd0;
+    end else begin
+      table_delayed <= {table_delayed[0] & ~pre_we, pre_en};
+    end
+  end
 
   // start the read run on a half phase so that estimate reads fall on half edges
   always_ff @(posedge clk) begin
@@ -143,7 +179,7 @@ module bpp_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (y_block) begin
       pending_j <= eng_tag[2:0];
     end
@@ -151,7 +187,7 @@ module bpp_correlator
 
   // step through the bins of a pair
   if (ONE_LANE) begin : g_bin_step
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!run) begin
         run_bin <= 1'b0;
       end else begin
@@ -165,7 +201,7 @@ module bpp_correlator
   assign pair_read = run & ~run_bin;
   assign pair_end  = ~ONE_LANE | run_bin;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!run) begin
       run_pair <= 8'd0;
     end else if (pair_end) begin
@@ -173,7 +209,7 @@ module bpp_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pending && half_next) begin
       run_j <= pending_j;
     end
@@ -196,7 +232,7 @@ module bpp_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     stage_pair[1] <= run_pair;
     for (int k = 2; k <= DEPTH; k++) begin
       stage_pair[k] <= stage_pair[k - 1];
@@ -204,7 +240,7 @@ module bpp_correlator
   end
 
   if (ONE_LANE) begin : g_bin_track
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         stage_bin <= '0;
       end else begin
@@ -251,14 +287,14 @@ module bpp_correlator
 
   // The read words stay on the store outputs for both bins of a pair, so
   // lane b takes bin b, or at one lane bin A and then bin B.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[3] || ifft_stage[3]) begin
       x_q <= {x_rdata[63:32], stage_bin[3] ? x_rdata[63:32] : x_rdata[31:0]};
     end
   end
 
   // Copy every operand so that each register drives two multipliers.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[3]) begin
       for (int b = 0; b < BIN_LANES; b++) begin
         x_copy_q[32 * b +: 32]     <= x_rdata[32 * (b + stage_bin[3]) +: 32];
@@ -278,7 +314,7 @@ module bpp_correlator
   assign ifft_b_im = x_q[63:48];
 
   // preamble table, read with the spectra
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       pre_ce_q <= 1'b0;
       pre_we_q <= 1'b0;
@@ -290,7 +326,7 @@ module bpp_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pre_en) begin
       pre_addr_q  <= pre_addr;
       pre_wdata_q <= pre_wdata;
@@ -300,7 +336,7 @@ module bpp_correlator
   end
 
   bpp_sram_sp_256x64 u_preamble (
-    .clk   (clk),
+    .clk   (unit_clk),
     .ce    (pre_ce_q),
     .we    (pre_we_q),
     .addr  (pre_addr_q),
@@ -308,7 +344,7 @@ module bpp_correlator
     .rdata (pre_macro_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pre_ce_d) begin
       pre_rdata <= pre_macro_rdata;
     end
@@ -316,7 +352,7 @@ module bpp_correlator
 
   // Read the estimate in the core cycle before a half edge: pairs 2a and 2a+1
   // together at two lanes, or each pair once at one lane.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       est_re <= 1'b0;
     end else if (ONE_LANE) begin
@@ -326,7 +362,7 @@ module bpp_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[2]) begin
       est_raddr <= stage_pair[2][7:1];
     end
@@ -337,7 +373,7 @@ module bpp_correlator
 
   // take the estimate one core cycle after the half edge that read it
   if (ONE_LANE) begin : g_old_one
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (stage_valid[6] && !stage_bin[6] && use_old) begin
         old_q[0] <= pair_set ? est_rdata1 : est_rdata0;
       end
@@ -347,7 +383,7 @@ module bpp_correlator
     assign lane_old1[0] = old_q[0][319:160];
     assign lane_set     = stage_bin[6];
   end else begin : g_old_two
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (stage_valid[6] && !stage_pair[6][0] && use_old) begin
         old_q[0] <= est_rdata0;
         old_q[1] <= est_rdata1;
@@ -367,7 +403,7 @@ module bpp_correlator
 
   for (genvar b = 0; b < BIN_LANES; b++) begin : g_bin
     bpp_correlator_bin u_bin (
-      .clk           (clk),
+      .clk           (unit_clk),
       .product_en    (stage_valid[4]),
       .x             (x_q[32 * b +: 32]),
       .x_copy        (x_copy_q[32 * b +: 32]),
@@ -398,13 +434,13 @@ module bpp_correlator
     logic [159:0] estimate_held;
     logic [31:0]  diag_held;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (stage_valid[8] && !stage_bin[8]) begin
         estimate_held <= lane_estimate[0];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (stage_valid[10] && !stage_bin[10] && last_block) begin
         diag_held <= lane_diag[0];
       end
@@ -441,10 +477,53 @@ module bpp_correlator
     end
   end
 
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // interlock checks, a Y block only after the previous run has drained
-  assert property (@(posedge clk) disable iff (!rst_n) y_block |-> !busy);
-  assert property (@(posedge clk) disable iff (!rst_n) x_block && run |-> run_pair >= X_LEAD_PAIRS);
-  assert property (@(posedge clk) disable iff (!rst_n) ifft_start |-> !ifft_run && !run);
-  assert property (@(posedge clk) disable iff (!rst_n) est_re |-> half_next);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) y_block |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) x_block && run |-> run_pair >= X_LEAD_PAIRS);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ifft_start |-> !ifft_run && !run);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) est_re |-> half_next);
+
+  // Unit clock open for every load, from the registers' own conditions. The
+  // bins' set selects follow their sources by one edge.
+  logic pipeline_moves;
+
+  always_comb begin
+    pipeline_moves = (stage_pair[1] != run_pair) | (stage_bin != {stage_bin[DEPTH-1:1], run & run_bin});
+    for (int k = 2; k <= DEPTH; k++) begin
+      pipeline_moves = pipeline_moves | (stage_pair[k] != stage_pair[k - 1]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) y_block |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    run || run_bin || run_pair != 8'd0 || (pending && half_next) |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pipeline_moves |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5] || stage_valid[6] || stage_valid[7]
+    || stage_valid[8] || stage_valid[9] || stage_valid[10] || ifft_stage[3] |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    est_re != (ONE_LANE ? stage_valid[2] & ~stage_bin[2] & use_old : stage_valid[2] & ~stage_pair[2][0] & use_old)
+    |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $changed(use_old) || $changed(lane_set) |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    pre_en || run || pre_ce_q != (pre_en | pair_read) || pre_we_q != (pre_en & pre_we)
+    || pre_ce_d != (pre_ce_q & ~pre_we_q) || pre_ce_q || pre_ce_d |-> unit_clock_enable);
+
+  // unit clock closed while no block, run or table access is under way
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !busy && !y_block && !pre_en && !pre_ce_q && !pre_we_q && !pre_ce_d |-> !unit_clock_enable);
 
 endmodule

@@ -29,6 +29,11 @@ module bpp_fft
   localparam int STAGES = 9;
   localparam int FLUSH_CYCLES = (BEATS - 1) + STAGES;
 
+  // The unit clock takes the input side of the engine. The delay lines sit
+  // below it on a gate of their own.
+  logic               unit_clock_enable;
+  logic               unit_clk;
+
   // input register
   logic               load_valid;
   logic               load_start;
@@ -49,7 +54,7 @@ module bpp_fft
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (in_valid && in_start) begin
       inverse_held <= in_inverse;
     end
@@ -58,7 +63,7 @@ module bpp_fft
   assign inverse_now = in_start ? in_inverse : inverse_held;
 
   // conjugate inverse blocks on the way in
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (in_valid) begin
       load_a_re <= in_a_re;
       load_b_re <= in_b_re;
@@ -80,7 +85,7 @@ module bpp_fft
   logic           token_last;
   logic [TAG_W:0] tag_head;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_slot <= 1'b0;
       read_slot <= 1'b0;
@@ -94,7 +99,7 @@ module bpp_fft
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (in_valid && in_start) begin
       tag_queue[write_slot] <= {in_inverse, in_tag};
     end
@@ -119,6 +124,19 @@ module bpp_fft
 
   assign gate_enable = ~rst_n | load_valid | (flush_count != '0);
 
+  // open the unit clock for an input beat and whenever the delay lines run
+  assign unit_clock_enable = gate_enable | in_valid;
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  // The delay-line gate takes the free clock beside the unit gate, not below
+  // it, so that the delay lines sit one gate less deep in the tree. Its
+  // enable implies the unit's.
   bpp_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (gate_enable),
@@ -202,5 +220,27 @@ module bpp_fft
   end
 
   assign busy = in_valid | load_valid | (flush_count != '0) | out_valid;
+
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Unit clock open for every load, from the registers' own conditions. The
+  // delay lines load on every edge that their own gate passes.
+  assert property (@(posedge clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_valid |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) token_last |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) gate_enable |-> unit_clock_enable);
+
+  // unit clock closed while no block is in flight
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !busy |-> !unit_clock_enable);
 
 endmodule

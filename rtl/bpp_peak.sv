@@ -5,6 +5,7 @@ module bpp_peak
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             eng_valid,
   input  logic             eng_start,
@@ -63,14 +64,28 @@ module bpp_peak
   logic [8:0]         max_offset;
   logic               max_take;
   logic               result;
+  logic               unit_clock_enable;
+  logic               unit_clk;
 
   assign inverse = eng_valid & eng_tag[4];
 
-  // pair index of the engine output
-  always_ff @(posedge clk) begin
+  // Open the unit clock in reset, for the inverse block until the pipeline
+  // has drained, for the result and for the release of the hand-off
+  // register. The stage valids and the result stay on the free clock.
+  assign unit_clock_enable = ~rst_n | inverse | (stage_valid != 6'd0) | result | handoff_clear;
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
+  // pair index of the inverse block, counted on its own beats
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       pair_count <= 8'd0;
-    end else if (eng_valid) begin
+    end else if (inverse) begin
       pair_count <= pair + 8'd1;
     end
   end
@@ -80,16 +95,22 @@ module bpp_peak
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 6'd0;
+    end else begin
+      stage_valid <= {stage_valid[5:1], inverse};
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
       stage_first <= 6'd0;
       stage_last  <= 6'd0;
     end else begin
-      stage_valid <= {stage_valid[5:1], inverse};
       stage_first <= {stage_first[5:1], inverse & eng_start};
       stage_last  <= {stage_last[5:1], inverse & (pair == 8'd255)};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (inverse) begin
       stage_pair[1] <= pair;
     end
@@ -100,7 +121,7 @@ module bpp_peak
 
   // Register the samples of both lanes twice, so that the cross product
   // has its own copy and no register drives all three products.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (inverse) begin
       component[0]      <= eng_a_re;
       component[1]      <= eng_a_im;
@@ -123,7 +144,7 @@ module bpp_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[1]) begin
       for (int c = 0; c < 4; c++) begin
         high_high[c] <= high[c] * high[c];
@@ -133,7 +154,7 @@ module bpp_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[2]) begin
       for (int l = 0; l < 2; l++) begin
         sum_high_high[l] <= high_high[2 * l] + high_high[2 * l + 1];
@@ -143,7 +164,7 @@ module bpp_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[3]) begin
       for (int l = 0; l < 2; l++) begin
         magnitude[l] <= {sum_high_high[l], 16'd0} + {{5{sum_high_low[l][17]}}, sum_high_low[l], 9'd0}
@@ -153,7 +174,7 @@ module bpp_peak
   end
 
   // lane reduction, lane A has the lower offset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[4]) begin
       lane_b_wins <= (magnitude[1] > magnitude[0]);
       lane_mag[0] <= magnitude[0];
@@ -161,7 +182,7 @@ module bpp_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[5]) begin
       cand_mag    <= lane_b_wins ? lane_mag[1] : lane_mag[0];
       cand_offset <= {lane_b_wins, bitrev8(stage_pair[5])};
@@ -171,7 +192,7 @@ module bpp_peak
   // running maximum, ties to the lower offset, closes in one cycle
   assign max_take = stage_first[6] | ({cand_mag, ~cand_offset} > {max_mag, ~max_offset});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_valid[6] && max_take) begin
       max_mag    <= cand_mag;
       max_offset <= cand_offset;
@@ -189,17 +210,23 @@ module bpp_peak
   // timing port and hand-off register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      timing_valid     <= 1'b0;
+      timing_valid <= 1'b0;
+      peak_done    <= 1'b0;
+    end else begin
+      timing_valid <= result;
+      peak_done    <= result;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
       timing_offset    <= 9'd0;
       timing_metric    <= 16'd0;
       timing_burst_id  <= 8'd0;
       handoff_full     <= 1'b0;
       handoff_offset   <= 9'd0;
       handoff_burst_id <= 8'd0;
-      peak_done        <= 1'b0;
     end else begin
-      timing_valid <= result;
-      peak_done    <= result;
       if (handoff_clear) begin
         handoff_full <= 1'b0;
       end
@@ -216,7 +243,34 @@ module bpp_peak
 
   assign busy = (stage_valid != 6'd0) | result;
 
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // interlock checks
-  assert property (@(posedge clk) disable iff (!rst_n) result |-> !handoff_full);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) result |-> !handoff_full);
+
+  // unit clock open for every load, from the registers' own conditions
+  assert property (@(posedge clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) inverse |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    stage_first != {stage_first[5:1], inverse & eng_start} || stage_last != {stage_last[5:1], inverse & (pair == 8'd255)}
+    || stage_pair[2] != stage_pair[1] || stage_pair[3] != stage_pair[2] || stage_pair[4] != stage_pair[3]
+    || stage_pair[5] != stage_pair[4] || stage_pair[6] != stage_pair[5] |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    stage_valid[1] || stage_valid[2] || stage_valid[3] || stage_valid[4] || stage_valid[5]
+    || (stage_valid[6] && max_take) |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) result || handoff_clear |-> unit_clock_enable);
+
+  // unit clock closed while no inverse block is under way and the hand-off stays
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !busy && !inverse && !handoff_clear |-> !unit_clock_enable);
 
 endmodule

@@ -5,6 +5,7 @@ module bpp_sample_store
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         wr_en,
   input  logic         wr_bank,
@@ -55,18 +56,49 @@ module bpp_sample_store
   logic [127:0] cur_b;
   logic         stream_on;
   logic [8:0]   out_group;
+  logic         write_delayed;
+  logic         unit_clock_enable;
+  logic         unit_clk;
 
-  // read sequence, one slot of eight cycles per group
+  // Open the unit clock in reset, for a pass, and for a write and the edge
+  // after it, at which the bank takes the write.
+  assign unit_clock_enable = ~rst_n | pass_start | running | stream_on | wr_en | write_delayed;
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running    <= 1'b0;
+      write_delayed <= 1'b0;
+    end else begin
+      write_delayed <= wr_en;
+    end
+  end
+
+  // pass flag, on the free clock because it opens the unit clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (pass_start) begin
+      running <= 1'b1;
+    end else if (running && step == 3'd7 && final_slot) begin
+      running <= 1'b0;
+    end
+  end
+
+  // read sequence, one slot of eight cycles per group
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
       read_bank  <= 1'b0;
       fetch_j    <= 3'd0;
       fetch_slot <= 7'd0;
       final_slot <= 1'b0;
       step       <= 3'd0;
     end else if (pass_start) begin
-      running    <= 1'b1;
       read_bank  <= pass_bank;
       fetch_j    <= 3'd0;
       fetch_slot <= 7'd0;
@@ -75,9 +107,6 @@ module bpp_sample_store
     end else if (running) begin
       step <= step + 3'd1;
       if (step == 3'd7) begin
-        if (final_slot) begin
-          running <= 1'b0;
-        end
         final_slot <= (fetch_j == 3'd6) & (fetch_slot == 7'd63);
         if (fetch_slot == PAIR_SLOTS - 7'd1) begin
           fetch_slot <= 7'd0;
@@ -98,7 +127,7 @@ module bpp_sample_store
   assign rd_addr = step[0] ? {fetch_j + 3'd1, fetch_slot[4:0]} : {fetch_j, fetch_slot[4:0]};
 
   // register in front of each bank
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
         bank_ce[b] <= 1'b0;
@@ -112,7 +141,7 @@ module bpp_sample_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (wr_en && wr_bank == b[0]) begin
         bank_addr[b]  <= wr_addr;
@@ -127,7 +156,7 @@ module bpp_sample_store
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar m = 0; m < 4; m++) begin : g_macro
       bpp_sram_sp_256x64 u_sram (
-        .clk   (clk),
+        .clk   (unit_clk),
         .ce    (bank_ce[b]),
         .we    (bank_we[b]),
         .addr  (bank_addr[b]),
@@ -138,7 +167,7 @@ module bpp_sample_store
   end
 
   // capture read data at steps 2 and 3
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (fetching && step[2:1] == 2'd1 && read_bank == b[0]) begin
         rdata_q[b] <= bank_rdata[b];
@@ -149,14 +178,14 @@ module bpp_sample_store
   // select the polarization of the group
   assign pol_word = fetch_slot[5] ? rdata_q[read_bank][255:128] : rdata_q[read_bank][127:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (fetching && step == 3'd3) begin
       next_a <= pol_word;
     end
   end
 
   // load a group at step 7, shift one sample a cycle otherwise
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (fetching && step == 3'd7) begin
       cur_a     <= next_a;
       cur_b     <= pol_word;
@@ -191,8 +220,36 @@ module bpp_sample_store
   assign smp_b_re  = {cur_b[7], cur_b[7:0], 7'd0};
   assign smp_b_im  = {cur_b[15], cur_b[15:8], 7'd0};
 
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // interlock checks
-  assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !busy);
-  assert property (@(posedge clk) disable iff (!rst_n) !(wr_en && rd_cmd && wr_bank == read_bank));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_start |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(wr_en && rd_cmd && wr_bank == read_bank));
+
+  // unit clock open for every load, from the registers' own conditions
+  assert property (@(posedge clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_start || running |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) wr_en || rd_cmd |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    bank_ce[0] != ((wr_en & ~wr_bank) | (rd_cmd & ~read_bank)) || bank_ce[1] != ((wr_en & wr_bank) | (rd_cmd & read_bank))
+    || bank_we[0] != (wr_en & ~wr_bank) || bank_we[1] != (wr_en & wr_bank) |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_ce[0] || bank_ce[1] |-> unit_clock_enable);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (fetching && step[2:1] == 2'd1) || (fetching && step == 3'd3) || (fetching && step == 3'd7) || stream_on
+    |-> unit_clock_enable);
+
+  // unit clock closed while no pass runs and no write comes
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !busy && !pass_start && !wr_en && !bank_ce[0] && !bank_ce[1] |-> !unit_clock_enable);
 
 endmodule

@@ -2,6 +2,7 @@
 
 module bpp_tap_buffer (
   input  logic         half_clk,
+  input  logic         test_mode,
 
   // inverter write
   input  logic         tb_we,
@@ -19,6 +20,8 @@ module bpp_tap_buffer (
   logic       ram_ce;
   logic       ram_we;
   logic [7:0] ram_addr;
+  logic       unit_clock_enable;
+  logic       unit_clk;
 
   // The tap port owns the port while the buffer is full. Its quarter-rate
   // read is taken at both half edges of a quarter cycle, and the second read
@@ -27,10 +30,22 @@ module bpp_tap_buffer (
   assign ram_we   = ~tb_sel_port & tb_we;
   assign ram_addr = tb_sel_port ? tb_raddr : tb_addr;
 
+  // The buffer has no registers of its own. Its macros are written by the
+  // inverter and read by the tap port, so their clock opens for an access
+  // of either, at the depth of the other unit clocks.
+  assign unit_clock_enable = ram_ce;
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (half_clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
+
   // macro i holds bits 64i to 64i+63
   for (genvar i = 0; i < 3; i++) begin : g_macro
     bpp_sram_sp_256x64 u_sram (
-      .clk   (half_clk),
+      .clk   (unit_clk),
       .ce    (ram_ce),
       .we    (ram_we),
       .addr  (ram_addr),
@@ -38,5 +53,13 @@ module bpp_tap_buffer (
       .rdata (tb_rdata[64 * i +: 64])
     );
   end
+
+  // Clock open for every write of the inverter and every read of the tap port,
+  // and closed while neither accesses the macros. The buffer has no reset, so
+  // the checks wait only for known owners.
+  assert property (@(posedge half_clk) disable iff ($isunknown({tb_sel_port, tb_we, tb_re}))
+    (!tb_sel_port && tb_we) || (tb_sel_port && tb_re) |-> unit_clock_enable);
+  assert property (@(posedge half_clk) disable iff ($isunknown({tb_sel_port, tb_we, tb_re}))
+    !tb_we && !tb_re |-> !unit_clock_enable);
 
 endmodule

@@ -3,6 +3,7 @@
 module bpp_tap_port (
   input  logic         quarter_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // buffer and timing hand-off, levels from the core
   input  logic         tb_full,
@@ -37,12 +38,25 @@ module bpp_tap_port (
   logic [8:0]  next_word;
   logic        load;
   logic        last_taken;
+  logic        unit_clock_enable;
+  logic        unit_clk;
 
   // The buffer reads tb_raddr at the middle half edge of every quarter cycle,
   // so tb_rdata holds the word at tb_raddr by the next quarter edge. Each
   // word taken by the bus is replaced at once from tb_rdata.
   assign load       = (state == PORT_SENDING) & ~next_word[8] & (~tap_valid | tap_ready);
   assign last_taken = tap_valid & tap_ready & (tap_addr == 8'd255);
+
+  // Open the unit clock in reset, when both sides are full and until the
+  // port has released them. The port state stays on the free clock.
+  assign unit_clock_enable = ~rst_n | (state != PORT_IDLE) | (tb_full & handoff_full);
+
+  bpp_clock_gate u_unit_gate (
+    .clk         (quarter_clk),
+    .enable      (unit_clock_enable),
+    .test_enable (test_mode),
+    .gclk        (unit_clk)
+  );
 
   // port state
   always_ff @(posedge quarter_clk) begin
@@ -72,14 +86,17 @@ module bpp_tap_port (
     end
   end
 
-  // buffer read address, one word ahead of the bus
-  always_ff @(posedge quarter_clk) begin
+  // Buffer read address, one word ahead of the bus. It returns to word 0 in
+  // the release state already, while the unit clock is still open.
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       next_word <= 9'd0;
       tb_re     <= 1'b0;
     end else if (state == PORT_IDLE) begin
       next_word <= 9'd0;
       tb_re     <= tb_full & handoff_full;
+    end else if (state == PORT_RELEASE) begin
+      next_word <= 9'd0;
     end else if (load) begin
       next_word <= next_word + 9'd1;
       tb_re     <= (next_word != 9'd255);
@@ -89,7 +106,7 @@ module bpp_tap_port (
   assign tb_raddr = next_word[7:0];
 
   // bus registers
-  always_ff @(posedge quarter_clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       tap_valid    <= 1'b0;
       tap_addr     <= 8'd0;
@@ -110,5 +127,29 @@ module bpp_tap_port (
       end
     end
   end
+
+  // Hold the checks off until this domain's reset has been seen, because the
+  // simulation may start from a random state. Only the checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge quarter_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // unit clock open for every load, from the registers' own conditions
+  assert property (@(posedge quarter_clk) disable iff (!reset_seen) !rst_n |-> unit_clock_enable);
+  assert property (@(posedge quarter_clk) disable iff (!rst_n || !reset_seen)
+    (state == PORT_IDLE && (next_word != 9'd0 || tb_re != (tb_full & handoff_full)))
+    || (state == PORT_RELEASE && next_word != 9'd0) || load |-> unit_clock_enable);
+  assert property (@(posedge quarter_clk) disable iff (!rst_n || !reset_seen)
+    (state == PORT_IDLE && tb_full && handoff_full) || load || (tap_valid && tap_ready) |-> unit_clock_enable);
+
+  // unit clock closed while idle and not both full
+  assert property (@(posedge quarter_clk) disable iff (!rst_n || !reset_seen)
+    state == PORT_IDLE && !(tb_full && handoff_full) |-> !unit_clock_enable);
 
 endmodule

@@ -8,6 +8,7 @@ SEEDS ?= 1 2 3
 SYNC ?= rtl
 ifeq ($(SYNC),model)
 SYNC_FILE := common/bpp_sync_metastable.sv
+SYNC_DEFINE := -DSYNC_MODEL
 else
 SYNC_FILE := $(ROOT)/rtl/bpp_sync.sv
 endif
@@ -26,7 +27,7 @@ ahb_FILES    := $(RTL_CLOCKS) $(ROOT)/rtl/bpp_bridge.sv $(ROOT)/rtl/bpp_ahb.sv $
                 common/core_responder.sv ahb/ahb_monitor.sv ahb/tb_ahb.sv
 
 VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-                   --x-assign unique --x-initial unique --assert
+                   --x-assign unique --x-initial unique --assert $(SYNC_DEFINE)
 
 .PHONY: all sram clocks bridge ahb
 all: sram clocks bridge ahb

@@ -118,6 +118,7 @@ module tb_bridge;
     .acc_error(acc_error),
     .core_clk (core_clk),
     .rst_n    (reset_block_n),
+    .test_mode(test_mode),
     .reg_req  (reg_req),
     .reg_addr (reg_addr),
     .reg_write(reg_write),
@@ -126,6 +127,101 @@ module tb_bridge;
     .reg_rdata(reg_rdata),
     .reg_error(reg_error)
   );
+
+
+  // Free-running copy of the bridge, its gate opened by test_mode, on the same inputs
+  logic        ref_acc_done;
+  logic [31:0] ref_acc_rdata;
+  logic        ref_acc_error;
+  logic        ref_reg_req;
+  logic [15:0] ref_reg_addr;
+  logic        ref_reg_write;
+  logic [31:0] ref_reg_wdata;
+
+  bpp_bridge ref_bridge (
+    .hclk     (hclk),
+    .hreset_n (hreset_n),
+    .acc_valid(acc_valid),
+    .acc_addr (acc_addr),
+    .acc_write(acc_write),
+    .acc_wdata(acc_wdata),
+    .acc_done (ref_acc_done),
+    .acc_rdata(ref_acc_rdata),
+    .acc_error(ref_acc_error),
+    .core_clk (core_clk),
+    .rst_n    (reset_block_n),
+    .test_mode(1'b1),
+    .reg_req  (ref_reg_req),
+    .reg_addr (ref_reg_addr),
+    .reg_write(ref_reg_write),
+    .reg_wdata(ref_reg_wdata),
+    .reg_done (reg_done),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error)
+  );
+
+  // Compare the copies at every edge of either clock once both resets have
+  // acted, as both start from random states. Registers without a reset are
+  // compared from their first load after that. The synchronizer model resolves each
+  // copy at random, so the copies are compared only with the RTL synchronizer.
+`ifdef SYNC_MODEL
+  localparam bit COMPARE_COPIES = 1'b0;
+`else
+  localparam bit COMPARE_COPIES = 1'b1;
+`endif
+
+  bit core_reset_seen = 1'b0;
+  bit bus_reset_seen = 1'b0;
+  bit request_loaded = 1'b0;
+  bit response_loaded = 1'b0;
+  int mismatches = 0;
+  int bridge_open = 0;
+  int core_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!reset_block_n) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (core_reset_seen && reg_req) begin
+      request_loaded <= 1'b1;
+    end
+    if (core_reset_seen && dut.busy && reg_done) begin
+      response_loaded <= 1'b1;
+    end
+    core_edges++;
+    bridge_open += int'(dut.unit_clock_enable);
+  end
+
+  always @(posedge hclk) begin
+    if (!hreset_n) begin
+      bus_reset_seen <= 1'b1;
+    end
+  end
+
+  task automatic compare(input string name, input logic [31:0] gated, input logic [31:0] free);
+    if (gated !== free) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $error("%0t: %s is %h on the gated copy and %h on the free one", $realtime, name, gated, free);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk or posedge hclk) begin
+    if (COMPARE_COPIES && core_reset_seen && bus_reset_seen) begin
+      compare("acc_done", 32'(acc_done), 32'(ref_acc_done));
+      compare("acc_error", 32'(acc_error), 32'(ref_acc_error));
+      compare("reg_req", 32'(reg_req), 32'(ref_reg_req));
+      if (request_loaded) begin
+        compare("reg_addr", 32'(reg_addr), 32'(ref_reg_addr));
+        compare("reg_write", 32'(reg_write), 32'(ref_reg_write));
+        compare("reg_wdata", reg_wdata, ref_reg_wdata);
+      end
+      if (response_loaded) begin
+        compare("acc_rdata", acc_rdata, ref_acc_rdata);
+      end
+    end
+  end
 
   core_responder u_core (
     .core_clk (core_clk),
@@ -393,6 +489,13 @@ module tb_bridge;
 
     $display("tb_bridge: %0d OKAY, %0d ERROR, %0d dropped by reset, %0d performed",
              okay_count, error_count, dropped_count, performed_count);
+    if (COMPARE_COPIES) begin
+      $display("tb_bridge: bridge core side clock open at %0d of %0d core edges", bridge_open, core_edges);
+      $display("tb_bridge: %0d differences between the gated and the free-running copies", mismatches);
+    end else begin
+      $display("tb_bridge: gated and free-running copies not compared with the synchronizer model");
+    end
+    failures += mismatches;
     if (failures == 0 && okay_count > 300) begin
       $display("BENCH PASS");
     end else begin

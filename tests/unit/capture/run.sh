@@ -25,6 +25,7 @@ verilator --binary --timing --assert -j "$threads" \
   -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   --top-module tb_capture -Mdir "$build/obj" \
   "$package" sim/fakeram_256x64.v rtl/bpp_sram_sp_256x64.sv \
+  sim/cells/ICGx2_ASAP7_75t_L.v rtl/bpp_clock_gate.sv \
   rtl/bpp_capture.sv rtl/bpp_sample_store.sv \
   tests/unit/capture/tb_capture.sv > "$build/verilator.log" 2>&1 || {
     cat "$build/verilator.log"

@@ -36,6 +36,33 @@ module tb_capture
   logic [15:0]  smp_b_re;
   logic [15:0]  smp_b_im;
 
+  // outputs of the free-running copies
+  logic         ref_wr_en;
+  logic         ref_wr_bank;
+  logic [7:0]   ref_wr_addr;
+  logic [255:0] ref_wr_data;
+  logic [1:0]   ref_bank0_state;
+  logic [1:0]   ref_bank1_state;
+  logic         ref_head_full;
+  logic         ref_head_bank;
+  logic [7:0]   ref_head_burst_id;
+  logic         ref_drop_full;
+  logic         ref_drop_short;
+  logic         ref_pass_done;
+  logic         ref_busy;
+  logic         ref_smp_valid;
+  logic         ref_smp_first;
+  logic         ref_smp_pol;
+  logic [2:0]   ref_smp_block;
+  logic [15:0]  ref_smp_a_re;
+  logic [15:0]  ref_smp_a_im;
+  logic [15:0]  ref_smp_b_re;
+  logic [15:0]  ref_smp_b_im;
+  int           mismatches = 0;
+  int           edges = 0;
+  int           capture_open = 0;
+  int           store_open = 0;
+
   logic [255:0] beats [1024];
   int           errors = 0;
   int           drop_full_count = 0;
@@ -46,6 +73,7 @@ module tb_capture
   bpp_capture u_capture (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (1'b0),
     .rx_valid      (rx_valid),
     .rx_data       (rx_data),
     .rx_burst_id   (rx_burst_id),
@@ -69,6 +97,7 @@ module tb_capture
   bpp_sample_store u_store (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (1'b0),
     .wr_en      (wr_en),
     .wr_bank    (wr_bank),
     .wr_addr    (wr_addr),
@@ -86,6 +115,93 @@ module tb_capture
     .smp_b_re   (smp_b_re),
     .smp_b_im   (smp_b_im)
   );
+
+  // Free-running copies, with every gate opened by test_mode, take the same
+  // inputs as the gated units.
+  bpp_capture r_capture (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (1'b1),
+    .rx_valid      (rx_valid),
+    .rx_data       (rx_data),
+    .rx_burst_id   (rx_burst_id),
+    .burst_window  (burst_window),
+    .enable        (enable),
+    .bank_take     (pass_start),
+    .bank_release  (pass_done),
+    .wr_en         (ref_wr_en),
+    .wr_bank       (ref_wr_bank),
+    .wr_addr       (ref_wr_addr),
+    .wr_data       (ref_wr_data),
+    .bank0_state   (ref_bank0_state),
+    .bank1_state   (ref_bank1_state),
+    .head_full     (ref_head_full),
+    .head_bank     (ref_head_bank),
+    .head_burst_id (ref_head_burst_id),
+    .drop_full     (ref_drop_full),
+    .drop_short    (ref_drop_short)
+  );
+
+  bpp_sample_store r_store (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b1),
+    .wr_en      (wr_en),
+    .wr_bank    (wr_bank),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .pass_start (pass_start),
+    .pass_bank  (pass_bank),
+    .pass_done  (ref_pass_done),
+    .busy       (ref_busy),
+    .smp_valid  (ref_smp_valid),
+    .smp_first  (ref_smp_first),
+    .smp_pol    (ref_smp_pol),
+    .smp_block  (ref_smp_block),
+    .smp_a_re   (ref_smp_a_re),
+    .smp_a_im   (ref_smp_a_im),
+    .smp_b_re   (ref_smp_b_re),
+    .smp_b_im   (ref_smp_b_im)
+  );
+
+  // compare every output of the gated and the free-running copies at every edge
+  task automatic compare(input string name, input logic [255:0] gated, input logic [255:0] free);
+    if (gated !== free) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("tb_capture: FAIL %0t: %s is %h on the gated copy and %h on the free one", $time, name, gated, free);
+      end
+    end
+  endtask
+
+  // count the edges that each unit gate passes
+  always @(posedge clk) begin
+    edges++;
+    capture_open += int'(u_capture.unit_clock_enable);
+    store_open   += int'(u_store.unit_clock_enable);
+  end
+
+  always @(posedge clk) begin
+    compare("wr_en", 256'(wr_en), 256'(ref_wr_en));
+    compare("wr_bank", 256'(wr_bank), 256'(ref_wr_bank));
+    compare("wr_addr", 256'(wr_addr), 256'(ref_wr_addr));
+    compare("wr_data", wr_data, ref_wr_data);
+    compare("bank0_state", 256'(bank0_state), 256'(ref_bank0_state));
+    compare("bank1_state", 256'(bank1_state), 256'(ref_bank1_state));
+    compare("head_full", 256'(head_full), 256'(ref_head_full));
+    compare("head_bank", 256'(head_bank), 256'(ref_head_bank));
+    compare("head_burst_id", 256'(head_burst_id), 256'(ref_head_burst_id));
+    compare("drop_full", 256'(drop_full), 256'(ref_drop_full));
+    compare("drop_short", 256'(drop_short), 256'(ref_drop_short));
+    compare("pass_done", 256'(pass_done), 256'(ref_pass_done));
+    compare("busy", 256'(busy), 256'(ref_busy));
+    compare("smp_valid", 256'(smp_valid), 256'(ref_smp_valid));
+    compare("smp_first", 256'(smp_first), 256'(ref_smp_first));
+    compare("smp_pol", 256'(smp_pol), 256'(ref_smp_pol));
+    compare("smp_block", 256'(smp_block), 256'(ref_smp_block));
+    compare("smp_a", 256'({smp_a_im, smp_a_re}), 256'({ref_smp_a_im, ref_smp_a_re}));
+    compare("smp_b", 256'({smp_b_im, smp_b_re}), 256'({ref_smp_b_im, ref_smp_b_re}));
+  end
 
   always @(posedge clk) begin
     if (drop_full) begin
@@ -263,6 +379,10 @@ module tb_capture
     send_burst(0, 256, 8'h15, 0);
     check_states(2'd0, 2'd0, "disabled");
 
+    $display("tb_capture: unit clocks open at %0d (capture) and %0d (sample store) of %0d edges",
+             capture_open, store_open, edges);
+    $display("tb_capture: %0d differences between the gated and the free-running copies", mismatches);
+    errors += mismatches;
     if (errors == 0) begin
       $display("tb_capture: PASS");
     end else begin

@@ -52,6 +52,40 @@ module tb_correlator
   logic         diag_done;
   logic         busy;
 
+
+  // outputs of the free-running copies
+  logic [63:0] ref_x_rdata;
+  logic [63:0] ref_y_rdata;
+  logic ref_x_re;
+  logic [7:0] ref_x_rpair;
+  logic ref_y_re;
+  logic [7:0] ref_y_rpair;
+  logic ref_diag_we;
+  logic [7:0] ref_diag_pair;
+  logic [63:0] ref_diag_data;
+  logic ref_est_we;
+  logic [7:0] ref_est_wpair;
+  logic [319:0] ref_est_wdata;
+  logic ref_est_corr_re;
+  logic [6:0] ref_est_corr_raddr;
+  logic [63:0] ref_pre_rdata;
+  logic ref_ifft_valid;
+  logic ref_ifft_first;
+  logic [15:0] ref_ifft_a_re;
+  logic [15:0] ref_ifft_a_im;
+  logic [15:0] ref_ifft_b_re;
+  logic [15:0] ref_ifft_b_im;
+  logic ref_est_full;
+  logic ref_diag_done;
+  logic ref_busy;
+  logic [319:0] ref_est_rdata0;
+  logic [319:0] ref_est_rdata1;
+  int mismatches = 0;
+  int edges = 0;
+  int spectra_open = 0;
+  int correlator_open = 0;
+  int estimate_write_open = 0;
+
   logic [31:0]  preamble [512];
   logic [63:0]  spectra [14 * 256 * 4];
   logic [319:0] estimate [256 * 4];
@@ -81,6 +115,7 @@ module tb_correlator
   bpp_spectra_store u_spectra (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .eng_valid (eng_valid),
     .eng_start (eng_start),
     .eng_tag   (eng_tag),
@@ -102,6 +137,7 @@ module tb_correlator
   bpp_correlator u_correlator (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .test_mode  (1'b0),
     .phase      (phase),
     .eng_valid  (eng_valid),
     .eng_start  (eng_start),
@@ -143,6 +179,7 @@ module tb_correlator
     .core_clk       (core_clk),
     .half_clk       (half_clk),
     .rst_n          (rst_n),
+    .test_mode      (1'b0),
     .owner_inverter (owner_inverter),
     .wr_en          (est_we),
     .wr_pair        (est_wpair),
@@ -155,6 +192,137 @@ module tb_correlator
     .rdata0         (est_rdata0),
     .rdata1         (est_rdata1)
   );
+
+  // Free-running copies, with every gate opened by test_mode, take the same
+  // inputs as the gated units.
+
+  bpp_spectra_store r_spectra (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (1'b1),
+    .eng_valid (eng_valid),
+    .eng_start (eng_start),
+    .eng_tag   (eng_tag),
+    .eng_a_re  (eng_word[15:0]),
+    .eng_a_im  (eng_word[31:16]),
+    .eng_b_re  (eng_word[47:32]),
+    .eng_b_im  (eng_word[63:48]),
+    .diag_we   (diag_we),
+    .diag_pair (diag_pair),
+    .diag_data (diag_data),
+    .x_re      (x_re),
+    .x_rpair   (x_rpair),
+    .x_rdata   (ref_x_rdata),
+    .y_re      (y_re),
+    .y_rpair   (y_rpair),
+    .y_rdata   (ref_y_rdata)
+  );
+
+  bpp_correlator r_correlator (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b1),
+    .phase      (phase),
+    .eng_valid  (eng_valid),
+    .eng_start  (eng_start),
+    .eng_tag    (eng_tag),
+    .x_re       (ref_x_re),
+    .x_rpair    (ref_x_rpair),
+    .x_rdata    (x_rdata),
+    .y_re       (ref_y_re),
+    .y_rpair    (ref_y_rpair),
+    .y_rdata    (y_rdata),
+    .diag_we    (ref_diag_we),
+    .diag_pair  (ref_diag_pair),
+    .diag_data  (ref_diag_data),
+    .est_we     (ref_est_we),
+    .est_wpair  (ref_est_wpair),
+    .est_wdata  (ref_est_wdata),
+    .est_re     (ref_est_corr_re),
+    .est_raddr  (ref_est_corr_raddr),
+    .est_rdata0 (est_rdata0),
+    .est_rdata1 (est_rdata1),
+    .pre_en     (pre_en),
+    .pre_we     (pre_we),
+    .pre_addr   (pre_addr),
+    .pre_wdata  (pre_wdata),
+    .pre_rdata  (ref_pre_rdata),
+    .ifft_start (ifft_start),
+    .ifft_valid (ref_ifft_valid),
+    .ifft_first (ref_ifft_first),
+    .ifft_a_re  (ref_ifft_a_re),
+    .ifft_a_im  (ref_ifft_a_im),
+    .ifft_b_re  (ref_ifft_b_re),
+    .ifft_b_im  (ref_ifft_b_im),
+    .est_full   (ref_est_full),
+    .diag_done  (ref_diag_done),
+    .busy       (ref_busy)
+  );
+
+  bpp_estimate_store r_estimate (
+    .core_clk       (core_clk),
+    .half_clk       (half_clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b1),
+    .owner_inverter (owner_inverter),
+    .wr_en          (est_we),
+    .wr_pair        (est_wpair),
+    .wr_data        (est_wdata),
+    .corr_re        (est_corr_re),
+    .corr_raddr     (est_corr_raddr),
+    .inv_re         (inv_re),
+    .inv_raddr0     (inv_raddr0),
+    .inv_raddr1     (inv_raddr1),
+    .rdata0         (ref_est_rdata0),
+    .rdata1         (ref_est_rdata1)
+  );
+
+  // compare every output of the gated and the free-running copies at every edge
+  task automatic compare(input string name, input logic [511:0] gated, input logic [511:0] free);
+    if (gated !== free) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("tb_correlator: FAIL %0t: %s is %h on the gated copy and %h on the free one", $time, name, gated, free);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    compare("x_rdata", 512'(x_rdata), 512'(ref_x_rdata));
+    compare("y_rdata", 512'(y_rdata), 512'(ref_y_rdata));
+    compare("x_re", 512'(x_re), 512'(ref_x_re));
+    compare("x_rpair", 512'(x_rpair), 512'(ref_x_rpair));
+    compare("y_re", 512'(y_re), 512'(ref_y_re));
+    compare("y_rpair", 512'(y_rpair), 512'(ref_y_rpair));
+    compare("diag_we", 512'(diag_we), 512'(ref_diag_we));
+    compare("diag_pair", 512'(diag_pair), 512'(ref_diag_pair));
+    compare("diag_data", 512'(diag_data), 512'(ref_diag_data));
+    compare("est_we", 512'(est_we), 512'(ref_est_we));
+    compare("est_wpair", 512'(est_wpair), 512'(ref_est_wpair));
+    compare("est_wdata", 512'(est_wdata), 512'(ref_est_wdata));
+    compare("est_corr_re", 512'(est_corr_re), 512'(ref_est_corr_re));
+    compare("est_corr_raddr", 512'(est_corr_raddr), 512'(ref_est_corr_raddr));
+    compare("pre_rdata", 512'(pre_rdata), 512'(ref_pre_rdata));
+    compare("ifft_valid", 512'(ifft_valid), 512'(ref_ifft_valid));
+    compare("ifft_first", 512'(ifft_first), 512'(ref_ifft_first));
+    compare("ifft_a_re", 512'(ifft_a_re), 512'(ref_ifft_a_re));
+    compare("ifft_a_im", 512'(ifft_a_im), 512'(ref_ifft_a_im));
+    compare("ifft_b_re", 512'(ifft_b_re), 512'(ref_ifft_b_re));
+    compare("ifft_b_im", 512'(ifft_b_im), 512'(ref_ifft_b_im));
+    compare("est_full", 512'(est_full), 512'(ref_est_full));
+    compare("diag_done", 512'(diag_done), 512'(ref_diag_done));
+    compare("busy", 512'(busy), 512'(ref_busy));
+    compare("est_rdata0", 512'(est_rdata0), 512'(ref_est_rdata0));
+    compare("est_rdata1", 512'(est_rdata1), 512'(ref_est_rdata1));
+  end
+
+  // count the edges that each unit gate passes
+  always @(posedge core_clk) begin
+    edges++;
+    spectra_open += int'(u_spectra.unit_clock_enable);
+    correlator_open += int'(u_correlator.unit_clock_enable);
+    estimate_write_open += int'(u_estimate.unit_clock_enable);
+  end
 
   always @(posedge core_clk) begin
     if (est_full) begin
@@ -229,6 +397,8 @@ module tb_correlator
   task automatic check_estimate(input int burst);
     logic [7:0] pair0;
     logic [7:0] pair1;
+    // change the owner away from the clock edge that the inverse check ended on
+    @(negedge core_clk);
     owner_inverter = 1'b1;
     for (int a = 0; a < 128; a++) begin
       while (phase != 2'd1 && phase != 2'd3) begin
@@ -336,6 +506,9 @@ module tb_correlator
     run_case("tests/cases/singular", 2);
     run_case("tests/cases/channel", 2);
 
+    $display("tb_correlator: unit clocks open at edges: spectra %0d correlator %0d estimate_write %0d, of %0d", spectra_open, correlator_open, estimate_write_open, edges);
+    $display("tb_correlator: %0d differences between the gated and the free-running copies", mismatches);
+    errors += mismatches;
     if (errors == 0) begin
       $display("tb_correlator: PASS");
     end else begin

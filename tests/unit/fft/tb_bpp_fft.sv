@@ -26,6 +26,19 @@ module tb_bpp_fft;
   logic signed [15:0] out_b_im;
   logic               busy;
 
+  // outputs of the free-running copy
+  logic               ref_out_valid;
+  logic               ref_out_start;
+  logic [TAG_W-1:0]   ref_out_tag;
+  logic signed [15:0] ref_out_a_re;
+  logic signed [15:0] ref_out_a_im;
+  logic signed [15:0] ref_out_b_re;
+  logic signed [15:0] ref_out_b_im;
+  logic               ref_busy;
+  logic               reset_seen = 1'b0;
+  int                 mismatches = 0;
+  int                 unit_open = 0;
+
   bpp_fft dut (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -47,6 +60,53 @@ module tb_bpp_fft;
     .out_b_im   (out_b_im),
     .busy       (busy)
   );
+
+  // Free-running copy, with both gates opened by test_mode, on the same inputs
+  bpp_fft ref_dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b1),
+    .in_valid   (in_valid),
+    .in_start   (in_start),
+    .in_tag     (in_tag),
+    .in_inverse (in_inverse),
+    .in_a_re    (in_a_re),
+    .in_a_im    (in_a_im),
+    .in_b_re    (in_b_re),
+    .in_b_im    (in_b_im),
+    .out_valid  (ref_out_valid),
+    .out_start  (ref_out_start),
+    .out_tag    (ref_out_tag),
+    .out_a_re   (ref_out_a_re),
+    .out_a_im   (ref_out_a_im),
+    .out_b_re   (ref_out_b_re),
+    .out_b_im   (ref_out_b_im),
+    .busy       (ref_busy)
+  );
+
+  // Compare the copies at every edge once a reset has acted, as both start
+  // from random states. The delay lines of the gated copy stop when their own
+  // gate closes, while the free copy's keep turning, so the output data are
+  // compared in valid beats only.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    unit_open += int'(dut.unit_clock_enable);
+    if (reset_seen && rst_n) begin
+      if ({out_valid, out_start, out_tag, busy} !== {ref_out_valid, ref_out_start, ref_out_tag, ref_busy}
+          || (out_valid && {out_a_re, out_a_im, out_b_re, out_b_im}
+                           !== {ref_out_a_re, ref_out_a_im, ref_out_b_re, ref_out_b_im})) begin
+        mismatches++;
+        if (mismatches <= 10) begin
+          $error("%0t: gated copy gives valid %b start %b tag %h busy %b data %h, free copy %b %b %h %b %h", $time,
+                 out_valid, out_start, out_tag, busy, {out_a_re, out_a_im, out_b_re, out_b_im},
+                 ref_out_valid, ref_out_start, ref_out_tag, ref_busy,
+                 {ref_out_a_re, ref_out_a_im, ref_out_b_re, ref_out_b_im});
+        end
+      end
+    end
+  end
 
   // clock
   initial begin
@@ -167,6 +227,9 @@ module tb_bpp_fft;
     end
     $display("tb_bpp_fft: latency %0d cycles from in_valid to out_valid", latency);
     $display("tb_bpp_fft: clock gate closed in %0d of %0d cycles", gated_cycles, cycle_count);
+    $display("tb_bpp_fft: unit clock open at %0d edges", unit_open);
+    $display("tb_bpp_fft: %0d differences between the gated and the free-running copies", mismatches);
+    errors += mismatches;
     if (errors == 0) begin
       $display("tb_bpp_fft: PASS, %0d beats bit-exact", beat);
     end else begin

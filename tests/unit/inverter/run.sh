@@ -37,6 +37,7 @@ verilator $flags --top-module tb_bpp_inverter -Mdir "$build/obj" \
   "$package" sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
   rtl/bpp_sram_sp_256x64.sv rtl/bpp_sram_tp_128x64.sv rtl/bpp_estimate_store.sv \
   rtl/bpp_inverter_divider.sv rtl/bpp_inverter_lane.sv rtl/bpp_inverter.sv \
+  sim/cells/ICGx2_ASAP7_75t_L.v rtl/bpp_clock_gate.sv \
   rtl/bpp_tap_buffer.sv tests/unit/inverter/tb_bpp_inverter.sv > "$build/verilator.log" 2>&1 || {
     cat "$build/verilator.log"
     exit 1
@@ -44,5 +45,5 @@ verilator $flags --top-module tb_bpp_inverter -Mdir "$build/obj" \
 grep -E "^%Warning" "$build/verilator.log" | grep -v "tests/unit/inverter" || true
 
 echo "== check the inverter against the model's vectors"
-"$build/obj/Vtb_bpp_inverter" +cases="$cases" +verilator+seed+$seed | tee "$build/sim.log"
+"$build/obj/Vtb_bpp_inverter" +cases="$cases" +verilator+seed+$seed "$@" | tee "$build/sim.log"
 grep -q "tb_bpp_inverter: PASS" "$build/sim.log"

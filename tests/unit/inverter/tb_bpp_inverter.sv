@@ -75,6 +75,7 @@ module tb_bpp_inverter;
   bpp_inverter dut (
     .half_clk     (half_clk),
     .rst_n        (rst_n),
+    .test_mode    (1'b0),
     .inv_start    (inv_start),
     .tap_gain     (tap_gain),
     .inv_est_done (inv_est_done),
@@ -98,6 +99,7 @@ module tb_bpp_inverter;
     .core_clk       (core_clk),
     .half_clk       (half_clk),
     .rst_n          (rst_n),
+    .test_mode      (1'b0),
     .owner_inverter (owner_inverter),
     .wr_en          (est_we),
     .wr_pair        (est_wpair),
@@ -113,6 +115,7 @@ module tb_bpp_inverter;
 
   bpp_tap_buffer u_tap_buffer (
     .half_clk    (half_clk),
+    .test_mode   (1'b0),
     .tb_we       (tb_we),
     .tb_addr     (tb_addr),
     .tb_wdata    (tb_wdata),
@@ -121,6 +124,115 @@ module tb_bpp_inverter;
     .tb_rdata    (tb_rdata),
     .tb_sel_port (tb_sel_port)
   );
+
+
+  // outputs of the free-running copies
+  logic ref_inv_est_done;
+  logic ref_inv_done;
+  logic ref_est_re;
+  logic [6:0] ref_est_raddr0;
+  logic [6:0] ref_est_raddr1;
+  logic [63:0] ref_phasor_rdata;
+  logic ref_tb_we;
+  logic [7:0] ref_tb_addr;
+  logic [191:0] ref_tb_wdata;
+  logic [319:0] ref_est_rdata0;
+  logic [319:0] ref_est_rdata1;
+  logic [191:0] ref_tb_rdata;
+  int mismatches = 0;
+  int edges = 0;
+  int inverter_open = 0;
+  int estimate_read_open = 0;
+  int tap_buffer_open = 0;
+
+  // Free-running copies, with every gate opened by test_mode, take the same
+  // inputs as the gated units.
+
+  bpp_inverter r_inverter (
+    .half_clk     (half_clk),
+    .rst_n        (rst_n),
+    .test_mode    (1'b1),
+    .inv_start    (inv_start),
+    .tap_gain     (tap_gain),
+    .inv_est_done (ref_inv_est_done),
+    .inv_done     (ref_inv_done),
+    .est_re       (ref_est_re),
+    .est_raddr0   (ref_est_raddr0),
+    .est_raddr1   (ref_est_raddr1),
+    .est_rdata0   (est_rdata0),
+    .est_rdata1   (est_rdata1),
+    .phasor_en    (phasor_en),
+    .phasor_we    (phasor_we),
+    .phasor_addr  (phasor_addr),
+    .phasor_wdata (phasor_wdata),
+    .phasor_rdata (ref_phasor_rdata),
+    .tb_we        (ref_tb_we),
+    .tb_addr      (ref_tb_addr),
+    .tb_wdata     (ref_tb_wdata)
+  );
+
+  bpp_estimate_store r_store (
+    .core_clk       (core_clk),
+    .half_clk       (half_clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b1),
+    .owner_inverter (owner_inverter),
+    .wr_en          (est_we),
+    .wr_pair        (est_wpair),
+    .wr_data        (est_wdata),
+    .corr_re        (1'b0),
+    .corr_raddr     (7'd0),
+    .inv_re         (est_re),
+    .inv_raddr0     (est_raddr0),
+    .inv_raddr1     (est_raddr1),
+    .rdata0         (ref_est_rdata0),
+    .rdata1         (ref_est_rdata1)
+  );
+
+  bpp_tap_buffer r_tap_buffer (
+    .half_clk    (half_clk),
+    .test_mode   (1'b1),
+    .tb_we       (tb_we),
+    .tb_addr     (tb_addr),
+    .tb_wdata    (tb_wdata),
+    .tb_re       (tb_re),
+    .tb_raddr    (tb_raddr),
+    .tb_rdata    (ref_tb_rdata),
+    .tb_sel_port (tb_sel_port)
+  );
+
+  // compare every output of the gated and the free-running copies at every edge
+  task automatic compare(input string name, input logic [511:0] gated, input logic [511:0] free);
+    if (gated !== free) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("tb_bpp_inverter: FAIL %0t: %s is %h on the gated copy and %h on the free one", $time, name, gated, free);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    compare("inv_est_done", 512'(inv_est_done), 512'(ref_inv_est_done));
+    compare("inv_done", 512'(inv_done), 512'(ref_inv_done));
+    compare("est_re", 512'(est_re), 512'(ref_est_re));
+    compare("est_raddr0", 512'(est_raddr0), 512'(ref_est_raddr0));
+    compare("est_raddr1", 512'(est_raddr1), 512'(ref_est_raddr1));
+    compare("phasor_rdata", 512'(phasor_rdata), 512'(ref_phasor_rdata));
+    compare("tb_we", 512'(tb_we), 512'(ref_tb_we));
+    compare("tb_addr", 512'(tb_addr), 512'(ref_tb_addr));
+    compare("tb_wdata", 512'(tb_wdata), 512'(ref_tb_wdata));
+    compare("est_rdata0", 512'(est_rdata0), 512'(ref_est_rdata0));
+    compare("est_rdata1", 512'(est_rdata1), 512'(ref_est_rdata1));
+    compare("tb_rdata", 512'(tb_rdata), 512'(ref_tb_rdata));
+  end
+
+  // count the half edges that each unit gate passes
+  always @(posedge half_clk) begin
+    edges++;
+    inverter_open += int'(dut.unit_clock_enable);
+    estimate_read_open += int'(u_store.unit_clock_enable_half);
+    tap_buffer_open += int'(u_tap_buffer.unit_clock_enable);
+  end
 
   // vectors from the reference model
   logic [159:0] vector_estimate [VECTORS];
@@ -469,6 +581,9 @@ module tb_bpp_inverter;
 
     $display("tb_bpp_inverter: %0d passes, %0d tap words, read to write at most %0d half cycles",
              passes, words_checked, latency_max);
+    $display("tb_bpp_inverter: unit clocks open at half edges: inverter %0d estimate_read %0d tap_buffer %0d, of %0d", inverter_open, estimate_read_open, tap_buffer_open, edges);
+    $display("tb_bpp_inverter: %0d differences between the gated and the free-running copies", mismatches);
+    errors += mismatches;
     if (errors == 0 && passes > 0) begin
       $display("tb_bpp_inverter: PASS");
     end else begin

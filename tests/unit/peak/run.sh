@@ -24,7 +24,7 @@ echo "== build with Verilator"
 verilator --binary --timing --assert -j "$threads" \
   -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   --top-module tb_peak -Mdir "$build/obj" \
-  "$package" rtl/bpp_peak.sv tests/unit/peak/tb_peak.sv > "$build/verilator.log" 2>&1 || {
+  "$package" sim/cells/ICGx2_ASAP7_75t_L.v rtl/bpp_clock_gate.sv rtl/bpp_peak.sv tests/unit/peak/tb_peak.sv > "$build/verilator.log" 2>&1 || {
     cat "$build/verilator.log"
     exit 1
   }

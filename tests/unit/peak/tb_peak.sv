@@ -23,6 +23,21 @@ module tb_peak
   logic         peak_done;
   logic         busy;
 
+
+  // outputs of the free-running copies
+  logic ref_timing_valid;
+  logic [8:0] ref_timing_offset;
+  logic [15:0] ref_timing_metric;
+  logic [7:0] ref_timing_burst_id;
+  logic ref_handoff_full;
+  logic [8:0] ref_handoff_offset;
+  logic [7:0] ref_handoff_burst_id;
+  logic ref_peak_done;
+  logic ref_busy;
+  int mismatches = 0;
+  int edges = 0;
+  int peak_open = 0;
+
   logic [63:0]  block [256];
   logic [63:0]  ifft [256 * 4];
   logic [31:0]  timing [4];
@@ -34,6 +49,7 @@ module tb_peak
   bpp_peak u_peak (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .eng_valid        (eng_valid),
     .eng_start        (eng_start),
     .eng_tag          (eng_tag),
@@ -53,6 +69,61 @@ module tb_peak
     .peak_done        (peak_done),
     .busy             (busy)
   );
+
+  // Free-running copies, with every gate opened by test_mode, take the same
+  // inputs as the gated units.
+
+  bpp_peak r_peak (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (1'b1),
+    .eng_valid        (eng_valid),
+    .eng_start        (eng_start),
+    .eng_tag          (eng_tag),
+    .eng_a_re         (eng_word[15:0]),
+    .eng_a_im         (eng_word[31:16]),
+    .eng_b_re         (eng_word[47:32]),
+    .eng_b_im         (eng_word[63:48]),
+    .burst_id         (burst_id),
+    .timing_valid     (ref_timing_valid),
+    .timing_offset    (ref_timing_offset),
+    .timing_metric    (ref_timing_metric),
+    .timing_burst_id  (ref_timing_burst_id),
+    .handoff_full     (ref_handoff_full),
+    .handoff_offset   (ref_handoff_offset),
+    .handoff_burst_id (ref_handoff_burst_id),
+    .handoff_clear    (handoff_clear),
+    .peak_done        (ref_peak_done),
+    .busy             (ref_busy)
+  );
+
+  // compare every output of the gated and the free-running copies at every edge
+  task automatic compare(input string name, input logic [511:0] gated, input logic [511:0] free);
+    if (gated !== free) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("tb_peak: FAIL %0t: %s is %h on the gated copy and %h on the free one", $time, name, gated, free);
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    compare("timing_valid", 512'(timing_valid), 512'(ref_timing_valid));
+    compare("timing_offset", 512'(timing_offset), 512'(ref_timing_offset));
+    compare("timing_metric", 512'(timing_metric), 512'(ref_timing_metric));
+    compare("timing_burst_id", 512'(timing_burst_id), 512'(ref_timing_burst_id));
+    compare("handoff_full", 512'(handoff_full), 512'(ref_handoff_full));
+    compare("handoff_offset", 512'(handoff_offset), 512'(ref_handoff_offset));
+    compare("handoff_burst_id", 512'(handoff_burst_id), 512'(ref_handoff_burst_id));
+    compare("peak_done", 512'(peak_done), 512'(ref_peak_done));
+    compare("busy", 512'(busy), 512'(ref_busy));
+  end
+
+  // count the edges that each unit gate passes
+  always @(posedge clk) begin
+    edges++;
+    peak_open += int'(u_peak.unit_clock_enable);
+  end
 
   always @(posedge clk) begin
     if (timing_valid) begin
@@ -224,6 +295,9 @@ module tb_peak
       run_block($sformatf("random block %0d", r), 8'(r), offset, metric);
     end
 
+    $display("tb_peak: unit clocks open at edges: peak %0d, of %0d", peak_open, edges);
+    $display("tb_peak: %0d differences between the gated and the free-running copies", mismatches);
+    errors += mismatches;
     if (errors == 0) begin
       $display("tb_peak: PASS");
     end else begin

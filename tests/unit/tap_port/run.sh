@@ -12,7 +12,8 @@ echo "== build with Verilator"
 verilator --binary --timing --assert --timescale 1ns/1ps -j "$threads" \
   -Wno-fatal -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
   --top-module tb_bpp_tap_port -Mdir "$build/obj" \
-  sim/fakeram_256x64.v rtl/bpp_sram_sp_256x64.sv rtl/bpp_tap_buffer.sv rtl/bpp_tap_port.sv \
+  sim/fakeram_256x64.v rtl/bpp_sram_sp_256x64.sv sim/cells/ICGx2_ASAP7_75t_L.v rtl/bpp_clock_gate.sv \
+  rtl/bpp_tap_buffer.sv rtl/bpp_tap_port.sv \
   tests/unit/tap_port/tb_bpp_tap_port.sv > "$build/verilator.log" 2>&1 || {
     cat "$build/verilator.log"
     exit 1

@@ -56,6 +56,7 @@ module tb_bpp_tap_port;
   bpp_tap_port dut (
     .quarter_clk      (quarter_clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .tb_full          (tb_full),
     .handoff_full     (handoff_full),
     .handoff_offset   (handoff_offset),
@@ -74,6 +75,7 @@ module tb_bpp_tap_port;
 
   bpp_tap_buffer u_tap_buffer (
     .half_clk    (half_clk),
+    .test_mode   (1'b0),
     .tb_we       (tb_we),
     .tb_addr     (tb_addr),
     .tb_wdata    (tb_wdata),
@@ -82,6 +84,89 @@ module tb_bpp_tap_port;
     .tb_rdata    (tb_rdata),
     .tb_sel_port (tb_full)
   );
+
+
+  // outputs of the free-running copies
+  logic ref_tb_re;
+  logic [7:0] ref_tb_raddr;
+  logic ref_tap_valid;
+  logic [7:0] ref_tap_addr;
+  logic [191:0] ref_tap_data;
+  logic [8:0] ref_tap_timing;
+  logic [7:0] ref_tap_burst_id;
+  logic ref_tap_sent;
+  logic [191:0] ref_tb_rdata;
+  int mismatches = 0;
+  int edges = 0;
+  int tap_port_open = 0;
+  int tap_buffer_open = 0;
+
+  // Free-running copies, with every gate opened by test_mode, take the same
+  // inputs as the gated units.
+
+  bpp_tap_port r_tap_port (
+    .quarter_clk      (quarter_clk),
+    .rst_n            (rst_n),
+    .test_mode        (1'b1),
+    .tb_full          (tb_full),
+    .handoff_full     (handoff_full),
+    .handoff_offset   (handoff_offset),
+    .handoff_burst_id (handoff_burst_id),
+    .tb_re            (ref_tb_re),
+    .tb_raddr         (ref_tb_raddr),
+    .tb_rdata         (tb_rdata),
+    .tap_valid        (ref_tap_valid),
+    .tap_addr         (ref_tap_addr),
+    .tap_data         (ref_tap_data),
+    .tap_timing       (ref_tap_timing),
+    .tap_burst_id     (ref_tap_burst_id),
+    .tap_ready        (tap_ready),
+    .tap_sent         (ref_tap_sent)
+  );
+
+  bpp_tap_buffer r_tap_buffer (
+    .half_clk    (half_clk),
+    .test_mode   (1'b1),
+    .tb_we       (tb_we),
+    .tb_addr     (tb_addr),
+    .tb_wdata    (tb_wdata),
+    .tb_re       (tb_re),
+    .tb_raddr    (tb_raddr),
+    .tb_rdata    (ref_tb_rdata),
+    .tb_sel_port (tb_full)
+  );
+
+  // compare every output of the gated and the free-running copies at every edge
+  task automatic compare(input string name, input logic [511:0] gated, input logic [511:0] free);
+    if (gated !== free) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("tb_bpp_tap_port: FAIL %0t: %s is %h on the gated copy and %h on the free one", $time, name, gated, free);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    compare("tb_re", 512'(tb_re), 512'(ref_tb_re));
+    compare("tb_raddr", 512'(tb_raddr), 512'(ref_tb_raddr));
+    compare("tap_valid", 512'(tap_valid), 512'(ref_tap_valid));
+    compare("tap_addr", 512'(tap_addr), 512'(ref_tap_addr));
+    compare("tap_data", 512'(tap_data), 512'(ref_tap_data));
+    compare("tap_timing", 512'(tap_timing), 512'(ref_tap_timing));
+    compare("tap_burst_id", 512'(tap_burst_id), 512'(ref_tap_burst_id));
+    compare("tap_sent", 512'(tap_sent), 512'(ref_tap_sent));
+    compare("tb_rdata", 512'(tb_rdata), 512'(ref_tb_rdata));
+  end
+
+  // count the edges of its own clock that each unit gate passes
+  always @(posedge quarter_clk) begin
+    edges++;
+    tap_port_open += int'(dut.unit_clock_enable);
+  end
+
+  always @(posedge half_clk) begin
+    tap_buffer_open += int'(u_tap_buffer.unit_clock_enable);
+  end
 
   // contents and progress of the burst in flight
   logic [191:0] burst_words [WORDS];
@@ -318,6 +403,9 @@ module tb_bpp_tap_port;
     run_burst(READY_RANDOM, 1);
     $display("tb_bpp_tap_port: burst after a reset in mid-burst, %0d errors so far", errors);
 
+    $display("tb_bpp_tap_port: unit clocks open at %0d of %0d quarter edges (tap port) and %0d half edges (tap buffer)", tap_port_open, edges, tap_buffer_open);
+    $display("tb_bpp_tap_port: %0d differences between the gated and the free-running copies", mismatches);
+    errors += mismatches;
     if (errors == 0) begin
       $display("tb_bpp_tap_port: PASS");
     end else begin
