@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+# Put the scan chains in order by clock leaf
+source [file dirname [info script]]/scan_reorder.tcl
+
 # Give each macro clock pin a leaf of its own
 # The tree builder hangs the macros on register leaves with long wires, so
 # their clock pins see over 100 ps of slew and arrive late. A copy of the
@@ -9,6 +12,8 @@ set block [ord::get_db_block]
 # macro at the depth and latency of the registers around it.
 set leaf_count 0
 set halfway_count 0
+set leaf_parents {}
+set emptied {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -30,6 +35,10 @@ foreach inst [$block getInsts] {
     [$leaf findITerm Y] connect $leaf_net
     $iterm disconnect
     $iterm connect $leaf_net
+    if {[llength [$net getITerms]] == 1} {
+      lappend emptied $driver
+    }
+
     # Beside the pin, unless the parent's driver is far: then halfway, so
     # that neither wire is long enough to slow the edge past the limit.
     set box [$iterm getBBox]
@@ -40,6 +49,7 @@ foreach inst [$block getInsts] {
       if {[$other isOutputSignal]} { set parent_driver [$other getInst] }
     }
     if {$parent_driver ne ""} {
+      lappend leaf_parents $parent_driver
       lassign [$parent_driver getLocation] parent_x parent_y
       if {abs($parent_x - $x) + abs($parent_y - $y) > 30 * [$block getDbUnitsPerMicron]} {
         set x [expr {($parent_x + $x) / 2}]
@@ -53,6 +63,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro leaves: $leaf_count macro clock pins on leaves of their own, $halfway_count placed halfway to a far parent"
+
+# Remove the tree cells that drove only a macro clock pin, which now hang
+# on their parents as loads of no use.
+foreach driver [lsort -unique $emptied] {
+  set net [[$driver findITerm Y] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "macro leaves: [llength [lsort -unique $emptied]] tree cells left without loads removed"
+
+# Strengthen the parents that took new leaves
+# A copy doubles a parent's load where several macros share it: a BUFx6f
+# with five leaves and five copies gave 79 ps at the slow corner at their
+# inputs, over the 60 ps clock-path limit.
+set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set strengthened 0
+foreach parent_driver [lsort -unique $leaf_parents] {
+  if {[[$parent_driver getMaster] getName] ne [$strong_master getName]
+      && [string match BUF* [[$parent_driver getMaster] getName]]} {
+    $parent_driver swapMaster $strong_master
+    incr strengthened
+  }
+}
+puts "macro leaves: $strengthened parent buffers strengthened"
 detailed_placement
 
 # Read the constraints again with the tree in place

@@ -61,8 +61,16 @@ foreach iterm [$tap_net getITerms] {
 if {$port_load eq "" || [llength [$tap_net getITerms]] != 2} {
   error "clock plan: the tap gate should drive one port buffer alone"
 }
+
+# The port buffer goes beside the port, so that its own wire stays short.
+set port_box [[lindex [[$block findBTerm tap_clk] getBPins] 0] getBBox]
+set port_buffer [$port_load getInst]
+set core_box [$block getCoreArea]
+set to_x [expr {[$core_box xMax] - 4 * $dbu}]
+set to_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+$port_buffer setLocation $to_x $to_y
+$port_buffer setPlacementStatus PLACED
 lassign [[lindex $dividers 2] getLocation] from_x from_y
-lassign [[$port_load getInst] getLocation] to_x to_y
 set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
 set stages [expr {int(ceil($length / (40.0 * $dbu)))}]
 set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -82,6 +90,11 @@ for {set stage 1} {$stage < $stages} {incr stage} {
 }
 $port_load disconnect
 $port_load connect $driver_net
+
+# Size the port buffer for the neighbour's 10 fF, which a BUFx3 drove with
+# 102 ps of slew at the slow corner.
+$port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set_dont_touch [get_cells [$port_buffer getName]]
 puts "clock plan: tap_clk driven to its port in $stages stages over [expr {$length / double($dbu)}] um"
 
 # Add the matching stage for the core branches

@@ -32,43 +32,14 @@ report_tns -min -digits 2
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 2
 
 # Repair hold to the margin that sign-off must keep, plus the difference
-# seen between this extraction and sign-off's.
-# Take out fillers and decaps, so that new cells find room.
-set removed 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "eco: $removed fillers and decaps removed"
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-
+# seen between this extraction and sign-off's. Placing and routing the new
+# cells can take back a few ps at a macro pin, so the repair runs again on
+# the rerouted wires, up to three rounds, until the margin less 1 ps holds.
 set margin $::env(ECO_HOLD_MARGIN)
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $margin -verbose
-set added [expr {[llength [$block getInsts]] - $before}]
-puts "eco: $added cells added for hold at a margin of $margin ps"
-
-# Place the new cells; cells placed before stay where they are.
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
+set repair_options {}
+if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+  set repair_options $::env(HOLD_REPAIR_OPTIONS)
 }
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Route the changed nets again, then fill the rows
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set fill_cells {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -77,13 +48,58 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-filler_placement $fill_cells
-global_connect
 
-# Time the result again
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS_DIR)/5_4_eco_after.spef
-read_spef $::env(REPORTS_DIR)/5_4_eco_after.spef
+for {set round 1} {$round <= 3} {incr round} {
+  # Take out fillers and decaps, so that new cells find room.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco: round $round, $removed fillers and decaps removed"
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+
+  set before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $margin {*}$repair_options -verbose
+  set added [expr {[llength [$block getInsts]] - $before}]
+  puts "eco: round $round, $added cells added for hold at a margin of $margin ps"
+
+  # Place the new cells; cells placed before stay where they are.
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Route the changed nets again, then fill the rows
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  global_connect
+
+  # Time the result again
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(REPORTS_DIR)/5_4_eco_after.spef
+  read_spef $::env(REPORTS_DIR)/5_4_eco_after.spef
+  set worst_path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  set worst [get_property $worst_path slack]
+  puts "eco: round $round, worst hold slack [format %.2f $worst] ps"
+  if {$added == 0 || $worst >= $margin - 1} {
+    break
+  }
+}
+
 puts "eco: after repair"
 report_worst_slack -min -digits 2
 report_tns -min -digits 2

@@ -48,9 +48,15 @@ foreach inst [$block getInsts] {
 # takes test_mode instead, as the RTL's own gates do, so that every register
 # shifts in test mode.
 set test_mode [[$block findBTerm test_mode] getNet]
-set opened 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set opened 0
+set ties {}
+foreach inst $gates {
   set enable [$inst findITerm SE]
   set net [$enable getNet]
   if {$net eq $test_mode} continue
@@ -63,11 +69,15 @@ foreach inst [$block getInsts] {
   }
   $enable disconnect
   $enable connect $test_mode
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+  if {[llength [$net getITerms]] == 1 && $driver ni $ties} {
+    lappend ties $driver
   }
   incr opened
+}
+foreach tie $ties {
+  set net [[$tie findITerm L] getNet]
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
 }
 utl::info FLW 905 "scan: $opened inferred clock gates opened by test_mode"
 

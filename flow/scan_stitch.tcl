@@ -201,4 +201,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   utl::info FLW 912 "scan: chain $index on $clock, [llength $chain] flops"
 }
 close $record
+
+# Keep this order for the reorder after the clock tree, which reads it
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
 utl::info FLW 913 "scan: [llength $first_stages] synchronizer first stages kept off the chain ends"
