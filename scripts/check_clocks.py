@@ -289,6 +289,13 @@ def main():
         if over:
             misses.append(f"func {corner}: {over} crossing pairs over {args.pair_skew:g} ps of skew, "
                           f"worst {worst:.1f} ps ({launch} to {capture})")
+    for corner in ["slow", "fast"]:
+        gate_ends = sessions[("func", corner)]["info"].get("gate_ends")
+        if gate_ends is None:
+            misses.append(f"func {corner}: the session does not count the crossings into clock gates")
+        else:
+            say(f"  {corner}: {gate_ends} crossing paths end on a clock gate's enable, timed by its gating "
+                "check and not paired")
 
     # slack of every endpoint by mode and corner
     table = {}

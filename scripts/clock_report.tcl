@@ -234,6 +234,7 @@ set defined [lmap clock [all_clocks] {get_name $clock}]
 set file [open $out/pairs.tsv w]
 puts $file "launch_pin\tlaunch_clock\tcapture_pin\tcapture_clock"
 set pair_count 0
+set gate_ends 0
 set crossings 1
 foreach clock $family {
   if {$clock ni $defined} {
@@ -255,6 +256,13 @@ if {$crossings} {
           continue
         }
         set capture_name [get_full_name $capture_pin]
+
+        # A clock gate's enable is timed by its gating check, and the gate
+        # is no register, so it makes no register pair.
+        if {[string match ICG* [get_property [get_cells -of_objects $capture_pin] ref_name]]} {
+          incr gate_ends
+          continue
+        }
         foreach start [get_fanin -to [get_property $end endpoint] -startpoints_only -flat] {
           set start_name [get_full_name $start]
           if {![dict exists $sink_clock $start_name] || [dict get $sink_clock $start_name] ne $launch} {
@@ -273,7 +281,7 @@ if {$crossings} {
   }
 }
 close $file
-puts "clock report: $pair_count crossing register pairs"
+puts "clock report: $pair_count crossing register pairs, $gate_ends crossing paths end on a clock gate and are left to its gating check"
 set paired [clock milliseconds]
 
 # Read the peak memory of this session from the kernel.
@@ -289,6 +297,7 @@ puts $file "corner\t$corner"
 puts $file "def\t$def_file"
 puts $file "sdc\t$sdc_file"
 puts $file "parasitics\t$parasitics"
+puts $file "gate_ends\t$gate_ends"
 puts $file "signal_nets\t$signal_nets"
 puts $file "routed_nets\t$routed_nets"
 foreach clock [all_clocks] {
