@@ -22,3 +22,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 35 -max_s
 # equivalence check: netlist, synthesis stages, sources
 EQUIVALENCE      = tools/equivalence.sh
 EQUIVALENCE_CASE = tools/equivalence_case.sh
+
+# Hold repair of the router repairs only ends that miss the margin, without
+# padding those that meet it; the flow's hooks pass this to every repair.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
