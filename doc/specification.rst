@@ -989,6 +989,12 @@ first stage of a synchronizer. The only unscanned flops are those of the reset
 synchronizers and the quarter-edge counter, which need an asynchronous clear. The
 flow stitches the chains, so ``scan_out`` is tied to 0 in the RTL.
 
+The chains are first stitched by location after a first placement. Once the
+clock tree is built, the flops of each chain are put in order leaf by leaf,
+nearest first, with the first and last flop of each chain kept. Shift paths
+then mostly join flops on one leaf, which need no hold cell (1,524 leaf
+changes along the chains instead of 10,165, run route-10).
+
 The flow reads one set of constraints in which ``test_mode`` and ``scan_en``
 are left free and ``half`` and ``quarter`` are defined. Shift paths between
 gated branches are then timed and get hold repair. Only the sign-off modes
@@ -1191,20 +1197,25 @@ That leaves about 20 ps of hold per input, which one delay cell covers, and
 3,000 to 6,000 such cells (estimate) are budgeted in the area.
 
 The ``tap_clk`` gate sits at the trunk end, about 130 um from the ``tap_clk``
-port on the east edge. Its output reaches the port through repeaters at most
-40 um apart, because one wire over that distance gave 94 ps of slew at the
-slow corner (run route-7).
+port on the east edge. Its output reaches a BUFx12f at the port through
+repeaters at most 40 um apart, because one wire over that distance gave
+94 ps of slew at the slow corner (run route-7). A tree cell that drove only
+a macro clock pin is removed once the macro leaf replaces it, and a buffer
+that gains macro leaves as loads becomes a BUFx24.
 
 Hold is repaired three times. After the tree and after global routing, the
-repair keeps 5 ps in hand, with the kit's delay cells (``HB1xp67`` to
-``HB4xp67``) allowed. On the routed layout, a last repair at the fast corner
-on extracted wires keeps 8 ps in hand, so that sign-off, whose extraction read
-up to 3 ps less on the worst path, keeps at least 5 ps. The block is placed
+repair keeps 5 ps in hand at the ends that miss it, with the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``) allowed. On the routed layout, a last
+repair at the fast corner on extracted wires keeps 8 ps in hand, in up to
+three rounds of repair, placement and routing, so that sign-off, whose
+extraction read 1.3 ps less than the flow's on route-8, keeps at least 5 ps. The block is placed
 eight times on the chip, and flat timing at the top can read hold inside a
 block a few ps worse than the block alone, so these 5 ps are the block's
 allowance for that. A margin of 10 ps after the tree buffered some 13,000
 register pairs of the delay lines and the scan chains, most of which need no
-cell at sign-off.
+cell at sign-off. Neighbours on one clock leaf share their whole clock path,
+so the 5% derate does not split them, and the scan chains are therefore put
+in order leaf by leaf once the tree is built (see "Test").
 
 Hanging each macro directly on the leaf net of its input registers was tried
 first and failed: the ten estimate macros share their read-address registers,
