@@ -187,7 +187,9 @@ module bpp_ahb (
     || (state == STATE_IDLE && hreadyout != ~address_valid) |-> unit_clock_enable);
 
   // unit clock closed between transfers
-  assert property (@(posedge hclk) disable iff (!hresetn || !reset_seen)
-    state == STATE_IDLE && !address_valid && hreadyout && !hresp && !acc_valid |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge hclk) disable iff (!reset_seen)
+    hresetn && (state == STATE_IDLE && !address_valid && hreadyout && !hresp && !acc_valid) |-> !unit_clock_enable);
 
 endmodule

@@ -216,7 +216,9 @@ module bpp_bridge (
     request_seen || reg_req || (busy && (!bus_up || reg_done)) |-> unit_clock_enable);
 
   // core side's unit clock closed while no request waits or runs
-  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-    !busy && !reg_req && req_sync == last_req |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge core_clk) disable iff (!reset_seen)
+    rst_n && (!busy && !reg_req && req_sync == last_req) |-> !unit_clock_enable);
 
 endmodule

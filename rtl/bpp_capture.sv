@@ -254,8 +254,9 @@ module bpp_capture (
     || head_full != (state_next[head_next] == FULL) |-> unit_clock_enable);
 
   // unit clock closed between bursts
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    state[0] != FILLING && state[1] != FILLING && !burst_window && !burst_window_q && !bank_take && !bank_release
-    |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    rst_n && (state[0] != FILLING && state[1] != FILLING && !burst_window && !burst_window_q && !bank_take && !bank_release) |-> !unit_clock_enable);
 
 endmodule

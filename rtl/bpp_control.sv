@@ -439,8 +439,9 @@ module bpp_control
     |-> unit_clock_enable);
 
   // unit clock closed while the block is idle and no event comes
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    idle && seq_state == SEQ_IDLE && !start_pass && !diag_done && !peak_done && !smp_valid && !ifft_valid
-    |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    rst_n && (idle && seq_state == SEQ_IDLE && !start_pass && !diag_done && !peak_done && !smp_valid && !ifft_valid) |-> !unit_clock_enable);
 
 endmodule

@@ -523,7 +523,9 @@ module bpp_correlator
     || pre_ce_d != (pre_ce_q & ~pre_we_q) || pre_ce_q || pre_ce_d |-> unit_clock_enable);
 
   // unit clock closed while no block, run or table access is under way
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !busy && !y_block && !pre_en && !pre_ce_q && !pre_we_q && !pre_ce_d |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    rst_n && (!busy && !y_block && !pre_en && !pre_ce_q && !pre_we_q && !pre_ce_d) |-> !unit_clock_enable);
 
 endmodule

@@ -162,7 +162,11 @@ module bpp_estimate_store (
     read_next || re_q |-> unit_clock_enable_half);
 
   // write and read clocks closed while nothing is written or read
-  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !wr_en && we_q == 2'd0 |-> !unit_clock_enable);
-  assert property (@(posedge half_clk) disable iff (!rst_n || !reset_seen) !read_next && !re_q |-> !unit_clock_enable_half);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge core_clk) disable iff (!reset_seen) rst_n && (!wr_en && we_q == 2'd0) |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge half_clk) disable iff (!reset_seen) rst_n && (!read_next && !re_q) |-> !unit_clock_enable_half);
 
 endmodule

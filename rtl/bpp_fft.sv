@@ -241,6 +241,8 @@ module bpp_fft
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) gate_enable |-> unit_clock_enable);
 
   // unit clock closed while no block is in flight
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !busy |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge clk) disable iff (!reset_seen) rst_n && (!busy) |-> !unit_clock_enable);
 
 endmodule

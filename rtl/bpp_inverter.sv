@@ -462,7 +462,9 @@ module bpp_inverter
     lane_entry || sources_moved || settle_edges != 5'd0 |-> unit_clock_enable);
 
   // unit clock closed once no pass or table access has come for 32 half cycles
-  assert property (@(posedge half_clk) disable iff (!rst_n || !reset_seen)
-    idle_edges >= 6'd32 && !inv_start && !phasor_en |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge half_clk) disable iff (!reset_seen)
+    rst_n && (idle_edges >= 6'd32 && !inv_start && !phasor_en) |-> !unit_clock_enable);
 
 endmodule

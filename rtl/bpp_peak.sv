@@ -271,6 +271,8 @@ module bpp_peak
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) result || handoff_clear |-> unit_clock_enable);
 
   // unit clock closed while no inverse block is under way and the hand-off stays
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !busy && !inverse && !handoff_clear |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge clk) disable iff (!reset_seen) rst_n && (!busy && !inverse && !handoff_clear) |-> !unit_clock_enable);
 
 endmodule

@@ -249,7 +249,9 @@ module bpp_sample_store
     |-> unit_clock_enable);
 
   // unit clock closed while no pass runs and no write comes
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !busy && !pass_start && !wr_en && !bank_ce[0] && !bank_ce[1] |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    rst_n && (!busy && !pass_start && !wr_en && !bank_ce[0] && !bank_ce[1]) |-> !unit_clock_enable);
 
 endmodule

@@ -189,8 +189,10 @@ module bpp_spectra_store
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) re_d[0] != 2'd0 || re_d[1] != 2'd0 |-> unit_clock_enable);
 
   // unit clock closed while the engine and the correlator leave the store alone
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !eng_valid && !diag_we && !x_re && !y_re && we_q[0] == 2'd0 && we_q[1] == 2'd0
-    && re_q[0] == 2'd0 && re_q[1] == 2'd0 && re_d[0] == 2'd0 && re_d[1] == 2'd0 |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    rst_n && (!eng_valid && !diag_we && !x_re && !y_re && we_q[0] == 2'd0 && we_q[1] == 2'd0
+    && re_q[0] == 2'd0 && re_q[1] == 2'd0 && re_d[0] == 2'd0 && re_d[1] == 2'd0) |-> !unit_clock_enable);
 
 endmodule

@@ -149,7 +149,9 @@ module bpp_tap_port (
     (state == PORT_IDLE && tb_full && handoff_full) || load || (tap_valid && tap_ready) |-> unit_clock_enable);
 
   // unit clock closed while idle and not both full
-  assert property (@(posedge quarter_clk) disable iff (!rst_n || !reset_seen)
-    state == PORT_IDLE && !(tb_full && handoff_full) |-> !unit_clock_enable);
+  // The reset is sampled with the rest, because disable iff would see
+  // its new value at the release edge, against an enable sampled in reset.
+  assert property (@(posedge quarter_clk) disable iff (!reset_seen)
+    rst_n && (state == PORT_IDLE && !(tb_full && handoff_full)) |-> !unit_clock_enable);
 
 endmodule
