@@ -75,6 +75,7 @@
       "+test=taps",
       "+test=taps +seed=2",
       "+test=singular",
+      "+test=singular +case=saturation",
       "+test=ahb",
       "+test=drops",
       "+test=core_reset",

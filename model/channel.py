@@ -68,6 +68,30 @@ class Preamble:
         return x, y
 
 
+class FullScalePreamble(Preamble):
+    """Preamble whose samples sit at the 8-bit limits (I and Q of +-127),
+    with a table that holds the signs of each bin's spectrum at full scale.
+    That table gives the largest correlation that 8-bit entries allow. Bins
+    listed in weak_bins get entries of +-1 instead, which leaves their
+    estimate small and their taps large."""
+
+    def __init__(self, rng, weak_bins=()):
+        level = 127
+        self.sample_rms = level * np.sqrt(2)
+        self.period_x = level * (rng.choice([-1, 1], PERIOD) + 1j * rng.choice([-1, 1], PERIOD))
+        self.period_y = level * (rng.choice([-1, 1], PERIOD) + 1j * rng.choice([-1, 1], PERIOD))
+        self.table_x = self.sign_table(self.period_x, weak_bins)
+        self.table_y = self.sign_table(self.period_y, weak_bins)
+
+    @staticmethod
+    def sign_table(period, weak_bins):
+        spectrum = np.fft.fft(period)
+        magnitude = np.where(np.isin(np.arange(PERIOD), list(weak_bins)), 1, 127)
+        re = np.where(spectrum.real >= 0, magnitude, -magnitude)
+        im = np.where(spectrum.imag >= 0, magnitude, -magnitude)
+        return to_pairs(re, im)
+
+
 def rotation(theta, phase_x=0.0, phase_y=0.0, common=0.0):
     """Unitary polarization rotation with retardance and a common phase."""
     cos = np.cos(theta)

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import bpp_model as model
 import channel
+import clamps
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -192,7 +193,7 @@ class Burst:
         self.beats = model.pack_burst(x_samples, y_samples)
 
 
-def write_burst_case(name, preamble, phasors, gain, bursts):
+def write_burst_case(name, preamble, phasors, gain, bursts, show_clamps=False):
     directory = os.path.join(CASES, name)
     os.makedirs(directory, exist_ok=True)
     results = [model.process_burst(burst.beats, preamble.table_x, preamble.table_y, phasors, gain)
@@ -230,6 +231,9 @@ def write_burst_case(name, preamble, phasors, gain, bursts):
         lines.append("burst %d id 0x%02x %s" % (index, burst.burst_id, burst.description))
         lines.append("  offset %d metric %d k %d..%d clipped %d zero %d"
                      % (result.offset, result.metric, exponents[0], exponents[-1], clipped, zero))
+        if show_clamps:
+            counts = clamps.burst_clamps(result, preamble.table_x, preamble.table_y, phasors, gain)
+            lines.append("  clamps: " + clamps.describe(counts))
     write_text(os.path.join(directory, "bursts.txt"), lines)
     for line in lines:
         print("%s: %s" % (name, line.strip()))
@@ -306,6 +310,57 @@ def make_singular():
     write_burst_case("singular", preamble, phasors, 24, [exact, nudged])
 
 
+def biased_samples(period, bias, level, flip):
+    """The full-scale period scaled to level, plus a constant bias on I, and
+    negated from sample 1024 on where flip is set."""
+    samples = []
+    for n in range(model.SAMPLES):
+        value = bias + period[n % model.POINTS] * level / 127
+        if flip and n >= channel.FLIP:
+            value = -value
+        samples.append((int(value.real), int(value.imag)))
+    return samples
+
+
+def make_saturation():
+    rng = np.random.default_rng(505)
+    weak_bins = range(3, model.POINTS, 16)
+    preamble = channel.FullScalePreamble(rng, weak_bins)
+
+    # Bin 0 gets the same entry on both tables. A bias of 90 on X then
+    # saturates E_xx(0), and a bias of 60 on Y adds enough to E_yy(0) to
+    # saturate the diagonal sum, while the rest of the preamble keeps the peak
+    # below full scale. Each saturated value therefore moves the metric.
+    preamble.table_x[0] = (127, 127)
+    preamble.table_y[0] = (127, 127)
+
+    # Odd bins get phasors at the 16-bit corners, which drive w2 past 18 bits.
+    corners = [-(1 << 15), (1 << 15) - 1]
+    phasors = []
+    for k in range(model.POINTS):
+        if k % 2:
+            phasors.append((int(rng.choice(corners)), int(rng.choice(corners))))
+        else:
+            angle = rng.uniform(-np.pi, np.pi)
+            phasors.append((int(round(model.PHASOR_ONE * np.cos(angle))),
+                            int(round(model.PHASOR_ONE * np.sin(angle)))))
+
+    full = make_burst(preamble, rng, 0x30, np.eye(2), 0.0, 0, None)
+    full.description = "full-scale preamble, " + full.description
+    bursts = [
+        full,
+        Burst(0x31, "preamble at 37 with bias +90 on X, at 67 with bias +60 on Y",
+              biased_samples(preamble.period_x, 90, 37, False), biased_samples(preamble.period_y, 60, 67, True)),
+        Burst(0x32, "preamble at 37 with bias -90 on X, at 67 with bias -60 on Y",
+              biased_samples(preamble.period_x, -90, 37, False), biased_samples(preamble.period_y, -60, 67, True)),
+        make_burst(preamble, rng, 0x33, 1.3 * channel.rotation(0.5, 0.4, -0.7, 1.1), 0.0, 11, 30.0),
+    ]
+    bursts[3].description = "full-scale preamble clipped at the 8-bit limits, " + bursts[3].description
+
+    # TAP_GAIN 15 puts the tap shift of bin 0 of the biased bursts over 39.
+    write_burst_case("saturation", preamble, phasors, 15, bursts, show_clamps=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench and unit test cases.")
     parser.add_argument("--only", default="", help="comma-separated case names")
@@ -320,7 +375,8 @@ def main():
     if selected("inverter"):
         make_inverter_vectors(os.path.join(CASES, "inverter"))
     for name, function in (("ideal", make_ideal), ("channel", make_channel),
-                           ("workload", make_workload), ("singular", make_singular)):
+                           ("workload", make_workload), ("singular", make_singular),
+                           ("saturation", make_saturation)):
         if selected(name):
             function()
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Reference model tests
 
+import collections
 import os
 import random
 import sys
@@ -14,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import bpp_model as model
 import channel
+import clamps
 
 CASES = os.path.join(ROOT, "tests", "cases")
 GAIN = 24
@@ -302,7 +304,7 @@ class CaseFiles(unittest.TestCase):
         progress("%s: %d bursts reproduced from the case files" % (name, bursts))
 
     def test_burst_cases(self):
-        for name in ("ideal", "channel", "workload", "singular"):
+        for name in ("ideal", "channel", "workload", "singular", "saturation"):
             self.check_case(name)
 
     def test_unit_vectors(self):
@@ -326,6 +328,40 @@ class CaseFiles(unittest.TestCase):
             result, _ = model.invert_bin(model.unpack_estimate_bin(estimate), model.unpack_complex(phasor, 16), gain)
             self.assertEqual(model.pack_taps_bin(result), expected)
         progress("inverter: %d bins reproduced" % len(taps))
+
+
+class Clamps(unittest.TestCase):
+
+    # every clamp of the arithmetic that a burst can reach, each way
+    REACHABLE = ["estimate re high", "estimate re low", "estimate im high", "estimate im low",
+                 "diagonal re high", "diagonal re low", "diagonal im high", "diagonal im low",
+                 "metric high", "w2 re high", "w2 re low", "w2 im high", "w2 im low",
+                 "tap shift over 39"]
+
+    def case_clamps(self, name):
+        directory = os.path.join(CASES, name)
+        if not os.path.isdir(directory):
+            self.fail("missing case %s, run model/make_cases.py" % name)
+        preamble_x, preamble_y = model.preamble_from_entries(read_hex(os.path.join(directory, "preamble.hex")))
+        phasors = model.phasor_from_entries(read_hex(os.path.join(directory, "phasor.hex")))
+        gain = read_hex(os.path.join(directory, "config.hex"))[0] & 0x1F
+        beats = read_hex(os.path.join(directory, "rx.hex"))
+        counts = collections.Counter()
+        for burst in range(len(beats) // model.BEATS):
+            result = model.process_burst(beats[256 * burst:256 * burst + 256], preamble_x, preamble_y,
+                                         phasors, gain)
+            counts.update(clamps.burst_clamps(result, preamble_x, preamble_y, phasors, gain))
+        progress("%s: %s" % (name, clamps.describe(counts)))
+        return counts
+
+    def test_saturation_case(self):
+        counts = self.case_clamps("saturation")
+        self.assertEqual([name for name in self.REACHABLE if counts[name] == 0], [])
+
+    def test_ordinary_case(self):
+        # the ideal case stays inside every range, so the check above can fail
+        counts = self.case_clamps("ideal")
+        self.assertEqual([name for name in self.REACHABLE if counts[name] != 0], [])
 
 
 if __name__ == "__main__":
