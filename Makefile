@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths reset-random idle-gates unit xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
 all: place
 
 # synthesis
@@ -221,6 +221,24 @@ equivalence-case: $(RESULTS)/6_final.gds
 xcheck:
 	tools/xcheck.sh $(WORK)/xcheck
 
+# resets at their minimum length from a random start state, and the run seen
+# failing on a bridge that takes half a transfer
+reset-random:
+	tools/reset_random.sh $(WORK)/reset_random
+	tools/reset_random.sh --broken tests/cases/reset_random/break_bridge.py $(WORK)/reset_random_case
+
+# unit gates closed in the idle intervals around a burst, and the check seen
+# failing on a gate held open
+idle-gates:
+	tools/idle_gates.sh $(WORK)/idle_gates
+	tools/idle_gates.sh --broken tests/cases/idle_gates/open_gate.py $(WORK)/idle_gates_case
+
+# unit benches, and the gated units seen failing on broken enables
+unit:
+	$(MAKE) -C tests/unit BUILD=$(CURDIR)/$(WORK)/unit
+	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
+	BUILD_DIR=$(CURDIR)/$(WORK)/unit_gates bash tests/cases/unit_gates/run_cases.sh
+
 # the reference model's own test
 model-test:
 	python3 tests/model/test_model.py
@@ -233,7 +251,7 @@ picture: $(RESULTS)/6_final.gds
 
 # continuous integration: the README's test command
 ci: function model-test place check-floorplan early final check-final layout-checks check-cases \
-    gating xcheck scan-flush equivalence-final
+    gating xcheck reset-random idle-gates scan-flush equivalence-final
 
 # sign-off of a clean build: the whole sign-off run and the project's own checks
 signoff: final check-final layout-checks clock-report clock-slew gating xcheck scan-flush equivalence-final
