@@ -273,3 +273,162 @@ half-to-core crossing, whether the diagonal-sum word is written whole, and
 that the diagonal sums in the X store rest on the inverter's reads outlasting
 the inverse transform's input rather than on an interlock state. They are to
 be settled in the specification.
+
+Closure review
+==============
+
+A review of the routed design of run route-7 (RTL 4d4d375) against the
+requirements found one requirement unmet and several margins short of a
+hand-off to chip integration. Its findings RV-1 to RV-8 reopened the RTL for
+clock gating alone. The gating change was then reviewed from the requirements
+and the changed sections of the specification only (RV1-R1 to RV1-R7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The requirements ask for clock gating throughout, but route-7 had 4
+       clock gates for 28,347 registers: three made the divided clocks and
+       one gated the engine's delay lines. Every other register took every
+       edge, between bursts too, and enabled banks held through a feedback
+       multiplexer.
+     - high
+     - Each unit has a gate of its own that opens on the unit's activity and
+       closes between bursts, and synthesis infers gates for enabled banks of
+       4 bits or more below them. Every gate opens in test mode. The routed
+       netlist of route-10 has 478 gates and 99.6% of 28,361 registers behind
+       a functional gate.
+     - ``make gating`` (fails below 90%; route-7 read 67.1%), the unit
+       benches' comparison with a free-running copy, the gate assertions in
+       every unit, test=idle, the equivalence check of the routed netlist
+       (EQUIVALENT), mutants 29 of 30 and 19 of 20
+   * - RV-2
+     - Hold at FF was +1.2 ps (func) and +1.9 ps (shift) at sign-off, with
+       12,704 hold cells, two to four times the budget. Flat timing at the
+       chip can read hold inside a block a few ps worse.
+     - medium
+     - The cause was a 10 ps repair margin after the tree applied to shift
+       paths between neighbours on different clock leaves, where the 5%
+       derate on the unshared leaves leaves about 6 ps. The chains are now
+       ordered leaf by leaf after the tree (leaf changes along the chains
+       from 10,165 to 1,524), repairs keep 5 ps without padding ends that
+       already meet it, the kit's delay cells are allowed, and a last repair
+       on extracted wires keeps 8 ps. Route-10 has 4,151 hold cells.
+     - runs route-8 to route-10 and signoff-5 (``runs/closure.rst``)
+   * - RV-3
+     - The slowest clock edge was 93.9 ps at SS at the input of the
+       ``tap_clk`` port buffer, and 78.3 ps at FF at a macro leaf. No limit
+       bound the clock-path slew.
+     - medium
+     - The constraints set ``set_max_transition -clock_path 60``. The
+       forwarded clock reaches its port through repeaters and a BUFx12f
+       placed at the port, and a macro leaf whose parent is far sits halfway.
+       ``make clock-slew`` reads every clock network pin at each corner and
+       mode and fails over the limit.
+     - ``make clock-slew`` and its cases (route-7: 61 pins over at SS)
+   * - RV-4
+     - ``signoff/pending`` listed ``htrans[0]`` and ``tap_clk`` as
+       unconstrained endpoints, though neither is a miss.
+     - low
+     - The layout check leaves out inputs that the sign-off configuration
+       allows as unread and ports that carry a clock, found from the
+       configuration and the timer, and now also fails on a port with no
+       delay. The two rows are gone.
+     - the layout check's cases, one of which removes the input delay of
+       ``burst_window`` and fails
+   * - RV-5
+     - Sign-off's DRC ran on 98 of the die's 486 windows, and the others were
+       never checked.
+     - medium
+     - Four more draws ran on route-7's GDS. Together the five reached 257
+       windows, found no judged fault, and showed no rule beyond the stock
+       markers of the first draw.
+     - runs drc-2 to drc-5 (``runs/drc_seeds.rst``)
+   * - RV-6
+     - The RTL assertions could fire before reset acts when a run starts from
+       a random state, so the random-start reset runs were not in CI.
+     - medium
+     - Every assertion is held off until its domain's reset has been seen.
+       The reset cases run from a random start in CI.
+     - ``tools/reset_random.sh`` (see ``runs/closure.rst``)
+   * - RV-7
+     - The flow constraints repeated the functional mode's line for line, and
+       two scripts named the platform by an absolute path.
+     - low
+     - Clocks and port budgets stand in one file that the mode and flow files
+       read. Scripts take the platform from ``PLATFORM_DIR`` and print paths
+       relative to the checkout.
+     - the constraints as written back by the timer, equal before and after
+       in all 12 mode and corner sessions on route-7
+   * - RV-8
+     - The layout picture showed mostly supply straps, and no run record
+       showed a worst path.
+     - low
+     - ``make units-picture`` draws the cells coloured by unit with the
+       macros and pin edges, and ``make worst-paths`` tabulates the worst
+       setup and hold path of every mode and corner of a sign-off run.
+     - ``runs/units.png``, the tables in ``runs/closure.rst``
+   * - RV1-R1
+     - The inverter gate closes 16 half edges after a pass, but a lane may
+       take 18 half cycles from estimate read to tap write.
+     - high
+     - No change. The pass state lasts until the last tap write
+       (``inv_done`` is set at its last tick), so the 16 half edges follow
+       the last write, not the last read.
+     - the inverter unit bench, which compares the gated unit with a
+       free-running copy at both lane counts, and the lane-window assertion
+   * - RV1-R2
+     - After a bus-only reset with both toggles at 1, the core side's
+       acknowledge toggle, behind a closed gate, would stay at 1 and the first
+       access would complete at once.
+     - high
+     - No change. The core side never clears its acknowledge toggle on a bus
+       reset; the bus side follows the synchronized acknowledge while no
+       request is out, so it learns the toggle's value before its first
+       request.
+     - test=ahb_reset and the random-start reset runs with a bus reset at
+       each offset of a transfer
+   * - RV1-R3
+     - With ``test_mode`` forcing every gate open in test, a stuck-at fault on
+       a gate's enable cannot be seen by any scan pattern.
+     - medium
+     - Open. Driving the unit and inferred gates' test enable from
+       ``scan_en`` would open them in shift only and let capture test the
+       enables. Not done in this change.
+     - none yet
+   * - RV1-R4
+     - A gate inferred on the peak search's running maximum puts its compare
+       on the gate's enable, timed against the earlier clock at the gate.
+     - medium
+     - No change. The enable is timed by the gate's setup check in every
+       timing run; synthesis keeps the multiplexer where an enable is late.
+     - sign-off setup at SS (signoff-5)
+   * - RV1-R5
+     - The ``tap_clk`` gate's reset term asserts asynchronously, so a reset
+       arriving near a quarter edge can put a runt edge on ``tap_clk``.
+     - medium
+     - Open. The term predates the gating change; forming it from a register
+       on the free core clock would remove the hazard.
+     - none yet
+   * - RV1-R6
+     - Below the divider gates, "every gate opens in reset" does not hold
+       while the phase counter is held.
+     - low
+     - No change. The phase counter is released first, and the block reset
+       follows on the tenth quarter edge, so half registers see 20 edges and
+       quarter registers 10 edges of reset with their gates open (section
+       "Core reset" of the specification).
+     - test=reset_min and test=core_reset
+   * - RV1-R7
+     - The tap buffer's gate opens on the chip enable, which the tap port
+       holds over two half edges, so each read happens twice.
+     - low
+     - Open. Read energy only; qualifying the read with the phase would halve
+       it.
+     - none yet

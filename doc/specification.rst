@@ -1025,6 +1025,11 @@ netlist at B = 1 and derives the same figures from it, and runs/ records them.
    * - Core, 3:2
      - 252.5 x 168.4 um (estimate)
 
+On the synthesis of the clock-gated RTL the script gives a core of 257.526 x
+170.370 um and a die of 261.846 x 174.690 um (45,742 um², run route-12).
+The hold multiplexers of enabled banks left with the gates, so the die is
+2% smaller than on the RTL before them.
+
 Macro rows
 ----------
 

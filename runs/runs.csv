@@ -45,3 +45,20 @@ ir-2,ir,,,,,,,,,4d4d375 (route-7; VDD 1.53% VSS 1.53%; 180.1 mW),power_grid.rst
 ci-0cfeeba,route,core,9.4,0,24.0,0,0,33489,125009,0cfeeba (clean checkout; DEF equal to route-7),ci_route.rst
 signoff-3,signoff,core,17.5,0,1.2,0,0,20336,121840,4d4d375 (route-7; all judged checks pass; no record row),signoff_final.rst
 signoff-4,signoff,core,17.5,0,1.2,0,0,20336,121840,4d4d375 (route-7; SIGNOFF PASS with --record),signoff_final.rst
+drc-2,drc,,,,,,0,,,4d4d375 (route-7 GDS; seed 2; 98 windows),drc_seeds.rst
+drc-3,drc,,,,,,0,,,4d4d375 (route-7 GDS; seed 3; 98 windows),drc_seeds.rst
+drc-4,drc,,,,,,0,,,4d4d375 (route-7 GDS; seed 4; 98 windows),drc_seeds.rst
+drc-5,drc,,,,,,0,,,4d4d375 (route-7 GDS; seed 5; 257 of 486 windows with the four before),drc_seeds.rst
+hold-1,cts,core,,,,,,,,4d4d375 (route-7 placement; delay cells freed; 10,071 hold cells after the tree),closure.rst
+hold-2,cts,core,,,,,,,,4d4d375 (route-7 placement; clusters of 64; 9,970 hold cells),closure.rst
+hold-3,cts,core,,,,,,,,4d4d375 (route-7 placement; margin 5 ps; 3,868 hold cells),closure.rst
+hold-4,cts,core,,,,,,,,4d4d375 (route-7 placement; margin 0 ps; 3,834 hold cells),closure.rst
+cts-5,cts,core,,,,,,,,gated RTL with nested delay-line gate (core latency 363.8-383.4 ps),closure.rst
+cts-6,cts,core,-141.8,,,,,,,as cts-5 with gate copies (latency 366.9-384.4 ps; capture enable late),closure.rst
+cts-7,cts,core,,,,,,,,8c8e3d7 (delay-line gate beside the unit gate; latency 318.7-342.5 ps),closure.rst
+route-8,route,core,8.1,0,6.8,0,0,32909,,8c8e3d7 (12,195 hold cells; sign-off slack only: setup SS +8.1 hold FF +6.8),closure.rst
+route-9,route,core,,,,0,0,32697,,8c8e3d7 (chains by leaf; 8,704 hold cells),closure.rst
+route-10,route,core,9.6,0,5.9,0,0,32453,,8c8e3d7 (no padding; 4,151 hold cells; tap_clk port 62.7 ps),closure.rst
+signoff-5,signoff,core,,,,,,,,8c8e3d7 (route-10; stopped: electrical and equiv failed),closure.rst
+route-11,route,core,,,,0,0,,,8c8e3d7 (port buffer at the port; 7 tap-buffer tree pins at 68.9 ps),closure.rst
+route-12,route,core,9.2,0,6.6,0,0,32447,105844,8c8e3d7 (4,104 hold cells; all own checks pass),closure.rst
