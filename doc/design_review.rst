@@ -302,8 +302,9 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
      - Each unit has a gate of its own that opens on the unit's activity and
        closes between bursts, and synthesis infers gates for enabled banks of
        4 bits or more below them. Every gate opens in test mode. The routed
-       netlist of route-10 has 478 gates and 99.6% of 28,361 registers behind
-       a functional gate.
+       netlist of route-12 has 478 gates and 99.6% of 28,361 registers behind
+       a functional gate, and workload power fell from 180.1 to 58.4 mW
+       (signoff-6).
      - ``make gating`` (fails below 90%; route-7 read 67.1%), the unit
        benches' comparison with a free-running copy, the gate assertions in
        every unit, test=idle, the equivalence check of the routed netlist
@@ -319,8 +320,11 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
        ordered leaf by leaf after the tree (leaf changes along the chains
        from 10,165 to 1,524), repairs keep 5 ps without padding ends that
        already meet it, the kit's delay cells are allowed, and a last repair
-       on extracted wires keeps 8 ps. Route-10 has 4,151 hold cells.
-     - runs route-8 to route-10 and signoff-5 (``runs/closure.rst``)
+       on extracted wires keeps 8 ps. Route-12 has 4,104 hold cells. Sign-off
+       reads +4.2 ps at FF in both modes, so the aim of +5 ps is missed by
+       0.8 ps at macro inputs, which read 3 ps worse at sign-off than in the
+       routed repair; this stays open.
+     - runs route-8 to route-12 and signoff-6 (``runs/closure.rst``)
    * - RV-3
      - The slowest clock edge was 93.9 ps at SS at the input of the
        ``tap_clk`` port buffer, and 78.3 ps at FF at a macro leaf. No limit
@@ -331,7 +335,8 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
        placed at the port, and a macro leaf whose parent is far sits halfway.
        ``make clock-slew`` reads every clock network pin at each corner and
        mode and fails over the limit.
-     - ``make clock-slew`` and its cases (route-7: 61 pins over at SS)
+     - ``make clock-slew`` and its cases (route-7: 61 pins over at SS;
+       route-12: none)
    * - RV-4
      - ``signoff/pending`` listed ``htrans[0]`` and ``tap_clk`` as
        unconstrained endpoints, though neither is a miss.
@@ -356,7 +361,8 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
      - medium
      - Every assertion is held off until its domain's reset has been seen.
        The reset cases run from a random start in CI.
-     - ``tools/reset_random.sh`` (see ``runs/closure.rst``)
+     - ``make reset-random``: 20 of 20 runs pass (seeds 1 to 4), and 9 of 20
+       fail on a bridge that no longer follows the acknowledge
    * - RV-7
      - The flow constraints repeated the functional mode's line for line, and
        two scripts named the platform by an absolute path.
