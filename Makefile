@@ -259,3 +259,6 @@ signoff: final check-final layout-checks clock-report clock-slew gating xcheck s
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/floorplan
+
+# hand-off views of the routed block and their checks
+include flow/handoff.mk
