@@ -9,10 +9,11 @@ HANDOFF_REFERENCE ?= runs/signoff.csv
 HANDOFF_JOBS      ?= 3
 
 # Every timing session runs on one thread, so HANDOFF_JOBS sessions run at
-# once. The extraction reads the DEF, which the open timer also reads.
-HANDOFF_ROUTER  = $(OPENROAD_EXE) -no_init -threads 1 -exit
-HANDOFF_EXTRACT ?= openroad -no_init -threads 1 -exit
-HANDOFF_STA     ?= sta -no_init -exit
+# once. OpenROAD extracts from the DEF, and times the netlist as sign-off
+# does for the netlist check. The models are also timed in OpenSTA alone.
+HANDOFF_ROUTER   = $(OPENROAD_EXE) -no_init -threads 1 -exit
+HANDOFF_OPENROAD ?= openroad -no_init -threads 1 -exit
+HANDOFF_STA      ?= sta -no_init -exit
 HANDOFF_PHYSICAL = TAPCELL_* FILLER* DECAP*
 
 HANDOFF_MODES   = func shift
@@ -20,7 +21,9 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_CONSTRAINTS = $(wildcard constraints/*.sdc)
 HANDOFF_LOGS = $(HANDOFF)/work/logs
-HANDOFF_TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/$(HANDOFF)/netlist/bpp.v
+handoff_real = $(or $(realpath $(1)),$(abspath $(1)))
+HANDOFF_FROM = $(call handoff_real,$(HANDOFF_RESULTS)) $(call handoff_real,$(HANDOFF_CLOCKREP))
+HANDOFF_TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(HANDOFF)/netlist/bpp.v)
 
 HANDOFF_VIEWS = $(HANDOFF)/gds/bpp.gds $(HANDOFF)/lef/bpp.lef \
                 $(HANDOFF)/netlist/bpp.v $(HANDOFF)/netlist/bpp_physical.v \
@@ -29,24 +32,34 @@ HANDOFF_VIEWS = $(HANDOFF)/gds/bpp.gds $(HANDOFF)/lef/bpp.lef \
                 $(HANDOFF)/crossing/endpoints.csv \
                 $(HANDOFF)/doc/specification.rst $(HANDOFF)/doc/interface.rst
 
-.PHONY: handoff handoff-checks handoff-check-model handoff-check-lef handoff-check-netlist handoff-cases
+.PHONY: handoff handoff-checks handoff-source handoff-check-model handoff-check-lef handoff-check-netlist handoff-cases
 
 # all views, with a list of what they were built from
 handoff: $(HANDOFF)/MANIFEST.txt
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
-	{ echo "results $(abspath $(HANDOFF_RESULTS))"; echo "clock report $(abspath $(HANDOFF_CLOCKREP))"; \
+	{ echo "results $(call handoff_real,$(HANDOFF_RESULTS))"; echo "clock report $(call handoff_real,$(HANDOFF_CLOCKREP))"; \
 	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with changes')"; \
 	  cd $(HANDOFF) && find gds lef netlist spef liberty sdc crossing doc -type f | sort | xargs sha256sum; } > $@
 	@echo "hand-off: $$(grep -c '  ' $@) files in $(HANDOFF), listed in $@"
 
+# Name the results and the clock report, links resolved, in a file that
+# changes only with them, so that every view is made again from another
+# layout even where its files are older than the views.
+HANDOFF_SOURCE = $(HANDOFF)/work/source.txt
+handoff-source:
+$(HANDOFF_SOURCE): handoff-source
+	mkdir -p $(@D)
+	echo "$(HANDOFF_FROM)" | cmp -s - $@ || echo "$(HANDOFF_FROM)" > $@
+
 # merged and filled GDS, as sign-off reads it
-$(HANDOFF)/gds/bpp.gds: $(HANDOFF_RESULTS)/6_final.gds
+$(HANDOFF)/gds/bpp.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_SOURCE)
 	mkdir -p $(@D)
 	cp $< $@
 
 # abstract, supply straps and netlists, in one session on the database
 $(HANDOFF)/work/layout/abstract.lef $(HANDOFF)/work/layout/supplies.tsv \
-$(HANDOFF)/work/layout/bpp.v $(HANDOFF)/work/layout/bpp_physical.v &: $(HANDOFF_RESULTS)/6_final.odb flow/handoff_layout.tcl
+$(HANDOFF)/work/layout/bpp.v $(HANDOFF)/work/layout/bpp_physical.v &: $(HANDOFF_RESULTS)/6_final.odb flow/handoff_layout.tcl \
+    $(HANDOFF_SOURCE)
 	mkdir -p $(HANDOFF_LOGS)
 	ODB_FILE=$(abspath $<) OUT_DIR=$(abspath $(HANDOFF)/work/layout) PHYSICAL_CELLS='$(HANDOFF_PHYSICAL)' \
 	  $(HANDOFF_ROUTER) flow/handoff_layout.tcl > $(HANDOFF_LOGS)/layout.log
@@ -61,10 +74,10 @@ $(HANDOFF)/netlist/%.v: $(HANDOFF)/work/layout/%.v
 	cp $< $@
 
 # One extraction serves every corner, since the kit has one set of rules.
-$(HANDOFF)/spef/bpp_SS.spef: $(HANDOFF_RESULTS)/6_final.def flow/handoff_extract.tcl
+$(HANDOFF)/spef/bpp_SS.spef: $(HANDOFF_RESULTS)/6_final.def flow/handoff_extract.tcl $(HANDOFF_SOURCE)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	DEF_FILE=$(abspath $<) SPEF_FILE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(HANDOFF_EXTRACT) flow/handoff_extract.tcl > $(HANDOFF_LOGS)/extract.log
+	  $(HANDOFF_OPENROAD) flow/handoff_extract.tcl > $(HANDOFF_LOGS)/extract.log
 	grep "^hand-off" $(HANDOFF_LOGS)/extract.log
 $(HANDOFF)/spef/bpp_TT.spef $(HANDOFF)/spef/bpp_FF.spef: $(HANDOFF)/spef/bpp_SS.spef
 	ln -f $< $@
@@ -81,8 +94,8 @@ $(HANDOFF)/liberty/bpp_%.lib: $(HANDOFF)/netlist/bpp.v $(HANDOFF)/spef/bpp_SS.sp
     $(HANDOFF)/spef/bpp_FF.spef $(HANDOFF)/work/filtered/bpp_func.sdc flow/handoff_model.tcl flow/handoff_load.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_TIMING_ENV) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) \
-	  SPEF_FILE=$(CURDIR)/$(HANDOFF)/spef/bpp_$(call handoff_corner,$*).spef \
-	  SDC_FILE=$(CURDIR)/$(HANDOFF)/work/filtered/bpp_$(call handoff_mode,$*).sdc OUT_FILE=$(abspath $@) \
+	  SPEF_FILE=$(abspath $(HANDOFF)/spef/bpp_$(call handoff_corner,$*).spef) \
+	  SDC_FILE=$(abspath $(HANDOFF)/work/filtered/bpp_$(call handoff_mode,$*).sdc) OUT_FILE=$(abspath $@) \
 	  $(HANDOFF_ROUTER) flow/handoff_model.tcl > $(HANDOFF_LOGS)/model_$*.log
 	grep "^hand-off" $(HANDOFF_LOGS)/model_$*.log
 
@@ -91,14 +104,14 @@ $(HANDOFF)/sdc/bpp_%.sdc: $(HANDOFF)/netlist/bpp.v $(HANDOFF)/spef/bpp_SS.spef $
     $(HANDOFF)/spef/bpp_FF.spef $(HANDOFF_CONSTRAINTS) flow/handoff_sdc.tcl flow/handoff_load.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_TIMING_ENV) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) \
-	  SPEF_FILE=$(CURDIR)/$(HANDOFF)/spef/bpp_$(call handoff_corner,$*).spef \
+	  SPEF_FILE=$(abspath $(HANDOFF)/spef/bpp_$(call handoff_corner,$*).spef) \
 	  SDC_FILE=$(CURDIR)/constraints/bpp_$(call handoff_mode,$*).sdc OUT_FILE=$(abspath $@) \
 	  $(HANDOFF_ROUTER) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log
 	grep "^hand-off" $(HANDOFF_LOGS)/sdc_$*.log
 
 # crossing report, from the clock report of the same layout
 $(HANDOFF)/crossing/endpoints.csv: $(HANDOFF_CLOCKREP)/crossing_report.csv $(HANDOFF_CLOCKREP)/crossing_pairs.csv \
-    scripts/handoff_crossing.py
+    scripts/handoff_crossing.py $(HANDOFF_SOURCE)
 	python3 scripts/handoff_crossing.py $(HANDOFF_CLOCKREP) --out $(@D)
 $(HANDOFF_CLOCKREP)/crossing_report.csv $(HANDOFF_CLOCKREP)/crossing_pairs.csv:
 	@echo "hand-off: $@ is missing; run make clock-report on the same layout first"; exit 1
@@ -120,11 +133,12 @@ handoff-check-model: $(HANDOFF)/MANIFEST.txt
 
 handoff-check-netlist: $(HANDOFF)/MANIFEST.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_handoff_netlist.py --handoff $(HANDOFF) \
-	  --reference $(HANDOFF_REFERENCE) --router "$(HANDOFF_ROUTER)" --jobs $(HANDOFF_JOBS) \
+	  --reference $(HANDOFF_REFERENCE) --router "$(HANDOFF_ROUTER)" --sta "$(HANDOFF_OPENROAD)" --jobs $(HANDOFF_JOBS) \
 	  --work $(HANDOFF)/work/check_netlist
 
 # each check seen failing on a bad view
 handoff-cases: $(HANDOFF)/MANIFEST.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/cases/handoff/run_cases.py --handoff $(HANDOFF) \
 	  --def $(HANDOFF_RESULTS)/6_final.def --reference $(HANDOFF_REFERENCE) \
-	  --router "$(HANDOFF_ROUTER)" --sta "$(HANDOFF_STA)" --jobs $(HANDOFF_JOBS) --work $(HANDOFF)/work/cases
+	  --router "$(HANDOFF_ROUTER)" --sta "$(HANDOFF_STA)" --openroad "$(HANDOFF_OPENROAD)" --jobs $(HANDOFF_JOBS) \
+	  --work $(HANDOFF)/work/cases

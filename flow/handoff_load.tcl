@@ -29,6 +29,17 @@ foreach vt {LVT SLVT RVT} {
 read_liberty $library_dir/fakeram_256x64.lib
 read_liberty $library_dir/fakeregfile_128x64.lib
 
+# The port budgets leave the macros out of the clock's mean arrival, which
+# they can only tell from the physical views. Read those where asked.
+if {[info exists ::env(READ_LEF)] && $::env(READ_LEF)} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeregfile_128x64.lef
+}
+
 # read the netlist and its parasitics
 read_verilog $::env(NETLIST)
 link_design bpp

@@ -12,8 +12,8 @@ namespace eval ::handoff {
   variable self [file normalize [info script]]
 }
 
-# Find the line of a constraint file that made the call, skipping the
-# helper's own procedures.
+# Find the line of a constraint file that made the call. Calls from the
+# procedures of files sourced from elsewhere are not recorded.
 proc ::handoff::site {} {
   variable self
   for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
@@ -190,8 +190,9 @@ puts $channel "# Bauchite-BPP $mode mode, stand-alone constraints at $corner"
 puts $channel ""
 puts $channel "# These constraints were evaluated on the routed layout and read no other"
 puts $channel "# file. Times are in ps and loads in fF. Port delays count from the"
-puts $channel "# boundary clock at its port, and each holds its budget plus the mean clock"
-puts $channel "# arrival at the block's port registers at $corner, which the top balances to."
+puts $channel "# boundary clock at its port. An input delay holds its budget plus the clock"
+puts $channel "# arrival at the block's port registers at $corner, which the top balances"
+puts $channel "# to, and an output delay its budget less that arrival."
 set last_block ""
 set missing 0
 foreach call $::handoff::calls {

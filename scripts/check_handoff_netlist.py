@@ -5,10 +5,10 @@ sign-off read, and again under the stand-alone constraints.
 Tolerances:
 
 * Worst setup and hold of each mode and corner under the mode constraints,
-  in the open timer that sign-off also uses: within 1.0 ps of sign-off's.
-  The session reads the same netlist, extraction and constraints, and read
-  up to 0.3 ps apart on route-7. More means that the netlist or the
-  parasitics are not the ones that were signed off.
+  in OpenROAD as sign-off runs it: within 0.5 ps of sign-off's. The
+  session reads the same netlist, extraction, constraints and physical
+  views, and matched all twelve figures of route-7 to 0.01 ps. More means
+  that the netlist or the parasitics are not the ones that were signed off.
   The open timer passes no clock edge through an ASAP7 clock gate whose
   enable is held at 1, as every gate is in shift, so its sessions read a
   run-time copy of the kit's sequential libraries in which the gates' output
@@ -106,10 +106,11 @@ def main():
     parser.add_argument("--reference", required=True,
                         help="sign-off figures: a report.json, or runs/signoff.csv for the worst of all modes")
     parser.add_argument("--router", required=True, help="command that runs a timing script")
-    parser.add_argument("--sta", required=True, help="command that runs a timing script in the open timer")
+    parser.add_argument("--sta", required=True,
+                        help="command that runs a timing script in the open timer with physical views, as sign-off does")
     parser.add_argument("--work", required=True, help="folder for the sessions")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
     parser.add_argument("--constraints", default=str(Path(__file__).resolve().parent.parent / "constraints"),
                         help="folder of the mode constraints")
     parser.add_argument("--port-tolerance", type=float, default=0.1, help="ps")
@@ -140,6 +141,7 @@ def main():
                             raise Unmeasured(f"{environment[key]} not found")
                     if kind == "signoff":
                         environment["SEQ_LIBRARY_DIR"] = str(gate_libraries)
+                        environment["READ_LEF"] = "1"
                     sessions.append((name, timer, environment, work / f"{name}.log", work / f"{name}.tsv"))
         sessions.sort(key=lambda session: not session[0].startswith("signoff"))
         failed = run_sessions(sessions, args.jobs)

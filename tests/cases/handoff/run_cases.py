@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--router", required=True)
     parser.add_argument("--sta", required=True)
+    parser.add_argument("--openroad", required=True)
     parser.add_argument("--jobs", default="3")
     parser.add_argument("--work", required=True)
     parser.add_argument("--only", choices=["lef", "model", "netlist"], help="run the cases of one check")
@@ -63,7 +64,7 @@ def main():
     # the netlist with heavier parasitics
     if args.only in (None, "netlist"):
         caught.append(run([sys.executable, "scripts/check_handoff_netlist.py", "--handoff", args.handoff,
-                           "--reference", args.reference, "--spef", str(work / "heavy.spef"), "--router", args.router,
+                           "--reference", args.reference, "--spef", str(work / "heavy.spef"), "--router", args.router, "--sta", args.openroad,
                            "--jobs", args.jobs, "--work", str(work / "netlist")], "netlist heavy_spef",
                           work / "netlist.log"))
 
