@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths reset-random idle-gates unit xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths reset-random idle-gates idle-power unit xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
 all: place
 
 # synthesis
@@ -110,13 +110,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.def
 
 # detailed route and filler cells, then hold repair on the routed wires
 ECO_HOLD_MARGIN ?= 8
+# extraction of the routed repair, as sign-off extracts
+EXTRACTOR ?= openroad -no_init -threads 1 -exit
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_hold.tcl flow/hold_cells.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_hold.tcl flow/hold_cells.tcl flow/handoff_extract.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	ODB_FILE=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_ODB_FILE=$(CURDIR)/$(RESULTS)/5_4_eco.odb \
 	  REPORTS_DIR=$(CURDIR)/$(WORK)/reports/asap7/bpp/base PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLOW_SDC_FILE=$(CURDIR)/$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS='$(DONT_USE)' \
-	  $(ROUTER) flow/eco_hold.tcl > $(WORK)/logs/5_4_eco.log
+	  EXTRACTOR='$(EXTRACTOR)' $(ROUTER) flow/eco_hold.tcl > $(WORK)/logs/5_4_eco.log
 	grep -E "^eco:|worst slack|Number of violations" $(WORK)/logs/5_4_eco.log | tail -8
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
@@ -249,13 +251,36 @@ picture: $(RESULTS)/6_final.gds
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(WORK)/logs/picture.log
 	convert $(WORK)/final.png -resize 720x -colors 32 runs/final.png
 
+# power of the idle intervals before and after the idle run's one burst, by
+# sign-off's power check on a scratch configuration of each window (figures
+# in runs/closure.rst); IDLE_POWER_RESULTS and IDLE_POWER_SYNTH name another
+# layout
+IDLE_POWER_RESULTS ?= $(RESULTS)
+IDLE_POWER_SYNTH   ?= $(WORK)/synth/bpp.v
+IDLE_POWER_OUT     ?= $(WORK)/idle_power/layout
+idle-power:
+	for window in before after; do \
+	  python3 scripts/idle_power.py --window $$window --out $(IDLE_POWER_OUT)/$$window \
+	    --results $(IDLE_POWER_RESULTS) --synth $(IDLE_POWER_SYNTH) && \
+	  signoff run $(IDLE_POWER_OUT)/$$window/bpp_idle.toml --only power -j 2 \
+	    --out $(IDLE_POWER_OUT)/$$window/signoff > $(IDLE_POWER_OUT)/$$window.log 2>&1; \
+	  tail -1 $(IDLE_POWER_OUT)/$$window.log; \
+	  grep -q "SIGNOFF PARTIAL" $(IDLE_POWER_OUT)/$$window.log || exit 1; \
+	  python3 -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print('idle-power: $$window', ', '.join('%s %.2f' % (k, f[k]) for k in ('power_mw','clock_power_mw','macro_power_mw','leakage_power_mw','workload_ns')))" \
+	    $(IDLE_POWER_OUT)/$$window/signoff/report.json || exit 1; \
+	done
+
 # continuous integration: the README's test command
 ci: function model-test place check-floorplan early final check-final layout-checks check-cases \
     gating xcheck reset-random idle-gates scan-flush equivalence-final
 
-# sign-off of a clean build: the whole sign-off run and the project's own checks
-signoff: final check-final layout-checks clock-report clock-slew gating xcheck scan-flush equivalence-final
-	signoff run signoff/bpp.toml -j 3 --out build/signoff/bpp
+# sign-off of a clean build: the project's own checks, then the whole
+# sign-off run (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?=
+signoff: final check-final layout-checks clock-report clock-slew gating xcheck reset-random idle-gates \
+    scan-flush equivalence-final
+	signoff run signoff/bpp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bpp
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/floorplan

@@ -20,12 +20,24 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Time the routed wires
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS_DIR)/5_4_eco_before.spef
-read_spef $::env(REPORTS_DIR)/5_4_eco_before.spef
+# Time the routed wires as sign-off does: write the DEF, and extract it in a
+# session of its own in OpenROAD (EXTRACTOR) with the platform's LEFs and
+# rules. The router's own extraction of route-12 gave the median net 17%
+# more capacitance, and the worst hold at a macro input 7.2 ps against
+# sign-off's 4.2 ps; OpenROAD's gives sign-off's parasitics.
+set ::eco_dir [file dirname [file normalize [info script]]]
+proc extract_routed {name} {
+  set def $::env(REPORTS_DIR)/5_4_eco_$name.def
+  set spef $::env(REPORTS_DIR)/5_4_eco_$name.spef
+  write_def $def
+  set script [file join $::eco_dir handoff_extract.tcl]
+  exec env DEF_FILE=$def SPEF_FILE=$spef PLATFORM_DIR=$::env(PLATFORM_DIR) \
+    {*}$::env(EXTRACTOR) $script > $::env(REPORTS_DIR)/5_4_eco_$name.extract.log 2>@1
+  file delete $def
+  read_spef $spef
+  puts "eco: parasitics of the $name layout read from $spef"
+}
+extract_routed before
 puts "eco: before repair"
 report_worst_slack -min -digits 2
 report_tns -min -digits 2
@@ -89,9 +101,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
 
   # Time the result again
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(REPORTS_DIR)/5_4_eco_after.spef
-  read_spef $::env(REPORTS_DIR)/5_4_eco_after.spef
+  extract_routed after
   set worst_path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
   set worst [get_property $worst_path slack]
   puts "eco: round $round, worst hold slack [format %.2f $worst] ps"
