@@ -110,6 +110,9 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.def
 
 # detailed route and filler cells, then hold repair on the routed wires
 ECO_HOLD_MARGIN ?= 8
+# data slew at FF that keeps a delay cell within 320 ps at SS (320 / 2.4)
+ECO_MAX_TRANSITION ?= 130
+ECO_SLEW_BUFFER ?= BUFx2_ASAP7_75t_R
 # extraction of the routed repair, as sign-off extracts
 EXTRACTOR ?= openroad -no_init -threads 1 -exit
 route: $(RESULTS)/5_route.odb
@@ -117,7 +120,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_hold.tcl flow/hold_cells
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	ODB_FILE=$(CURDIR)/$(RESULTS)/5_3_fillcell.odb ECO_ODB_FILE=$(CURDIR)/$(RESULTS)/5_4_eco.odb \
 	  REPORTS_DIR=$(CURDIR)/$(WORK)/reports/asap7/bpp/base PLATFORM_DIR=$(PLATFORM_DIR) \
-	  FLOW_SDC_FILE=$(CURDIR)/$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS='$(DONT_USE)' \
+	  FLOW_SDC_FILE=$(CURDIR)/$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) DONT_USE_CELLS='$(DONT_USE)' \
 	  EXTRACTOR='$(EXTRACTOR)' $(ROUTER) flow/eco_hold.tcl > $(WORK)/logs/5_4_eco.log
 	grep -E "^eco:|worst slack|Number of violations" $(WORK)/logs/5_4_eco.log | tail -8
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -20,6 +20,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Limit data slew to the FF share of the kit's 320 ps. This session times FF
+# alone, and a delay cell's output slew at SS is about 2.4 times that at FF
+# (route-13: HB1xp67 into an SRAM data pin, 160 ps at FF, 379 ps at SS).
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+
 # Time the routed wires as sign-off does: write the DEF, and extract it in a
 # session of its own in OpenROAD (EXTRACTOR) with the platform's LEFs and
 # rules. The router's own extraction of route-12 gave the median net 17%
@@ -61,6 +66,36 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
+# A delay cell's new net is routed and extracted only after the round that
+# added it, and the repair does not keep to the slew limit on it. Buffer
+# each delay cell that breaks the limit on the routed wires, so that it
+# drives only the buffer, and keep the delay.
+proc slow_delay_cells {} {
+  with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
+  set cells {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/Y\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc buffer_slow_delay_cells {} {
+  set buffered 0
+  foreach inst [slow_delay_cells] {
+    set net [[$inst findITerm Y] getNet]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name slew_[$inst getName]
+    incr buffered
+  }
+  return $buffered
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   # Take out fillers and decaps, so that new cells find room.
   set removed 0
@@ -78,6 +113,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
+  set buffered [buffer_slow_delay_cells]
+  puts "eco: round $round, $buffered delay cells over the slew limit buffered"
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $margin {*}$repair_options -verbose
   set added [expr {[llength [$block getInsts]] - $before}]
@@ -105,7 +142,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set worst_path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
   set worst [get_property $worst_path slack]
   puts "eco: round $round, worst hold slack [format %.2f $worst] ps"
-  if {$added == 0 || $worst >= $margin - 1} {
+  set slow [llength [slow_delay_cells]]
+  puts "eco: round $round, $slow delay cells over the slew limit"
+  if {($added == 0 || $worst >= $margin - 1) && $slow == 0} {
     break
   }
 }
@@ -115,5 +154,6 @@ report_worst_slack -min -digits 2
 report_tns -min -digits 2
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 2
 report_worst_slack -max -digits 2
+report_check_types -max_slew -violators -digits 1
 
 write_db $::env(ECO_ODB_FILE)
