@@ -62,3 +62,14 @@ route-10,route,core,9.6,0,5.9,0,0,32453,,8c8e3d7 (no padding; 4,151 hold cells; 
 signoff-5,signoff,core,,,,,,,,8c8e3d7 (route-10; stopped: electrical and equiv failed),closure.rst
 route-11,route,core,,,,0,0,,,8c8e3d7 (port buffer at the port; 7 tap-buffer tree pins at 68.9 ps),closure.rst
 route-12,route,core,9.2,0,6.6,0,0,32447,105844,8c8e3d7 (4,104 hold cells; all own checks pass),closure.rst
+idle-1,power,,,,,,,,,4d4d375 (route-7; idle interval before the burst; 161.1 mW),closure.rst
+idle-2,power,,,,,,,,,4d4d375 (route-7; idle interval after the burst; 161.1 mW),closure.rst
+eco-13,route,core,,,7.2,,0,,,8c8e3d7 (route-12 routed layout; repair on OpenROAD extraction; -2.2 ps before; 1,318 cells),closure.rst
+route-13,route,core,,,,0,0,32467,106153,dbba79f (clean checkout; make signoff; 4,440 hold cells; all own checks pass),closure.rst
+signoff-7,signoff,core,,,,,,,,dbba79f (route-13; electrical failed: two hold cells 378.5 and 375.5 ps slew at SS; stopped),closure.rst
+idle-3,power,,,,,,,,,dbba79f (route-13; idle interval before the burst; 18.3 mW),closure.rst
+idle-4,power,,,,,,,,,dbba79f (route-13; idle interval after the burst; 18.3 mW),closure.rst
+eco-14,route,core,,,7.2,,0,,,dbba79f (route-13 routed layout; slew limit 130 ps alone; one delay cell still 381.9 ps at SS),closure.rst
+eco-15,route,core,12.4,,8.0,,0,,,dbba79f (route-13 routed layout; slow delay cells buffered; no pin over 320 ps at SS),closure.rst
+route-14,route,core,,,8.0,0,0,32468,106175,3545c24 (clean checkout; make signoff; 4,461 hold cells; all own checks pass),closure.rst
+signoff-8,signoff,core,12.4,0,8.0,0,0,19316,106175,3545c24 (route-14; SIGNOFF PASS with --record; lock not compared outside the project folder),closure.rst

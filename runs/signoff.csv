@@ -4,17 +4,17 @@ bpp,bench_capacity_cycles,6718
 bpp,bench_preamble_cycles,12800
 bpp,bench_workload_end_ns,78846
 bpp,bench_workload_start_ns,44386
-bpp,cell_area_um2,19295.5
+bpp,cell_area_um2,19316.4
 bpp,core_area_um2,43874.7
 bpp,die_area_um2,45741.9
 bpp,excepted_endpoints,352
 bpp,exceptions,16
-bpp,hold_slack_ns,0.004241
+bpp,hold_slack_ns,0.008036
 bpp,max_delays_ns,0.7407
 bpp,period_ns,0.7407
-bpp,power_mw,58.3896
+bpp,power_mw,58.4045
 bpp,preamble_lane_cycles,6718
-bpp,setup_slack_ns,0.012631
+bpp,setup_slack_ns,0.012429
 bpp,synth_cells,92426
 bpp,timed_endpoints,119140
-bpp,wire_length_um,775742
+bpp,wire_length_um,776173
