@@ -7,10 +7,13 @@ Tolerance: a model's port slack must be within 1.0 ps of the block's. The
 model stores the block's paths as tables over the port's slew and load,
 which read within a few tenths of a picosecond at the constraints' own
 slews and loads. Ports timed against a divided clock forwarded on a port
-(the tap port against tap_clk) may read up to 20.0 ps worse: the launch and
+(the tap port against tap_clk) may read up to 40.0 ps worse: the launch and
 the forwarded clock share the block's clock trunk, whose reconvergence
 credit the timer takes inside the block but not across the model's two
-separate arcs (12.5 ps at SS on route-7). Clock ports, ports held by case
+separate arcs. That credit is the derate spread (0.95 to 1.05) on the shared
+part of the two clock paths, so it is less than 10% of the forwarded clock's
+latency at its port, which is under 400 ps at SS (12.5 ps read at SS on
+route-7, 26.5 ps on route-14, whose gated trunk is longer). Clock ports, ports held by case
 analysis and ports bounded with set_max_delay -ignore_clock_latency are
 listed and not compared. The model has no arcs for a held port, and it folds
 the clock insertion into its arcs, which -ignore_clock_latency cannot take
@@ -119,7 +122,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--liberty-dir", help="models to check, the hand-off's own by default")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps, either way")
-    parser.add_argument("--forwarded-worse", type=float, default=20.0,
+    parser.add_argument("--forwarded-worse", type=float, default=40.0,
                         help="ps that a port on a forwarded divided clock may read worse")
     args = parser.parse_args()
 
