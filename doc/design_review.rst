@@ -302,13 +302,16 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
      - Each unit has a gate of its own that opens on the unit's activity and
        closes between bursts, and synthesis infers gates for enabled banks of
        4 bits or more below them. Every gate opens in test mode. The routed
-       netlist of route-12 has 478 gates and 99.6% of 28,361 registers behind
-       a functional gate, and workload power fell from 180.1 to 58.4 mW
-       (signoff-6).
+       netlist of route-14 has 478 gates and 99.6% of 28,361 registers behind
+       a functional gate. Workload power fell from 180.1 to 58.4 mW
+       (signoff-8), and the power of an idle interval before or after a
+       burst from 161.1 mW (route-7) to 18.3 mW (route-13), of which
+       13.65 mW is the configuration's own addition to the SRAM macros.
      - ``make gating`` (fails below 90%; route-7 read 67.1%), the unit
        benches' comparison with a free-running copy, the gate assertions in
        every unit, test=idle, the equivalence check of the routed netlist
-       (EQUIVALENT), mutants 29 of 30 and 19 of 20
+       (EQUIVALENT), mutants 29 of 30 and 19 of 20, ``make idle-power``
+       (runs idle-1 to idle-4)
    * - RV-2
      - Hold at FF was +1.2 ps (func) and +1.9 ps (shift) at sign-off, with
        12,704 hold cells, two to four times the budget. Flat timing at the
@@ -320,11 +323,15 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
        ordered leaf by leaf after the tree (leaf changes along the chains
        from 10,165 to 1,524), repairs keep 5 ps without padding ends that
        already meet it, the kit's delay cells are allowed, and a last repair
-       on extracted wires keeps 8 ps. Route-12 has 4,104 hold cells. Sign-off
-       reads +4.2 ps at FF in both modes, so the aim of +5 ps is missed by
-       0.8 ps at macro inputs, which read 3 ps worse at sign-off than in the
-       routed repair; this stays open.
-     - runs route-8 to route-12 and signoff-6 (``runs/closure.rst``)
+       on extracted wires keeps 8 ps. Route-12 had 4,104 hold cells and
+       +4.2 ps at FF at sign-off, because the routed repair's own extraction
+       read SRAM inputs 3 ps better than sign-off's. The repair now extracts
+       in OpenROAD as sign-off does, and buffers any delay cell that would
+       break the slew limit at SS. Route-14 has 4,461 hold cells and
+       sign-off reads +8.0 ps at FF in both modes, with setup at SS
+       +12.4 ps (func) and +21.5 ps (shift).
+     - runs route-8 to route-14, signoff-6 and signoff-8
+       (``runs/closure.rst``)
    * - RV-3
      - The slowest clock edge was 93.9 ps at SS at the input of the
        ``tap_clk`` port buffer, and 78.3 ps at FF at a macro leaf. No limit
@@ -336,7 +343,7 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
        ``make clock-slew`` reads every clock network pin at each corner and
        mode and fails over the limit.
      - ``make clock-slew`` and its cases (route-7: 61 pins over at SS;
-       route-12: none)
+       route-12 and route-14: none)
    * - RV-4
      - ``signoff/pending`` listed ``htrans[0]`` and ``tap_clk`` as
        unconstrained endpoints, though neither is a miss.

@@ -1026,7 +1026,7 @@ netlist at B = 1 and derives the same figures from it, and runs/ records them.
      - 252.5 x 168.4 um (estimate)
 
 On the synthesis of the clock-gated RTL the script gives a core of 257.526 x
-170.370 um and a die of 261.846 x 174.690 um (45,742 um², run route-12).
+170.370 um and a die of 261.846 x 174.690 um (45,742 um², runs route-12 to route-14).
 The hold multiplexers of enabled banks left with the gates, so the die is
 2% smaller than on the RTL before them.
 
@@ -1211,12 +1211,18 @@ that gains macro leaves as loads becomes a BUFx24.
 Hold is repaired three times. After the tree and after global routing, the
 repair keeps 5 ps in hand at the ends that miss it, with the kit's delay
 cells (``HB1xp67`` to ``HB4xp67``) allowed. On the routed layout, a last
-repair at the fast corner on extracted wires keeps 8 ps in hand, in up to
-three rounds of repair, placement and routing, so that sign-off, whose
-extraction read 1.3 ps less than the flow's on route-8, keeps at least 5 ps. The block is placed
-eight times on the chip, and flat timing at the top can read hold inside a
-block a few ps worse than the block alone, so these 5 ps are the block's
-allowance for that. A margin of 10 ps after the tree buffered some 13,000
+repair at the fast corner keeps 8 ps in hand, in up to three rounds of
+repair, placement and routing. Its wires are extracted from the DEF in
+OpenROAD, as sign-off extracts them, so that sign-off keeps at least 5 ps.
+The block is placed eight times on the chip, and flat timing at the top can
+read hold inside a block a few ps worse than the block alone, so these 5 ps
+are the block's allowance for that.
+
+That last repair times the fast corner alone, where a delay cell's output
+slew is about 0.42 of its slew at the slow corner. It therefore holds data
+slew to 130 ps (0.42 of the kit's 320 ps), and once a round is routed it
+puts a BUFx2 behind every delay cell over that limit, which keeps the delay
+and frees the cell of its load. A margin of 10 ps after the tree buffered some 13,000
 register pairs of the delay lines and the scan chains, most of which need no
 cell at sign-off. Neighbours on one clock leaf share their whole clock path,
 so the 5% derate does not split them, and the scan chains are therefore put

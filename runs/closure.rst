@@ -158,19 +158,19 @@ faults and record had nothing to judge. The console report is in
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-The worst setup and hold path of each mode and corner are in
-``runs/worst_paths_signoff6.rst``. The worst hold at FF, +4.2 ps, is at the
+The worst setup and hold path of each mode and corner of signoff-6 stood
+in a table that signoff-8's has replaced. The worst hold at FF, +4.2 ps, is at the
 sample store's write enable into a macro; the hold paths into macro pins read
 about 3 ps worse at sign-off than in the flow's routed repair, which kept
 7.2 ps there. The aim of at least +5 ps at FF in both modes is therefore
-missed by 0.8 ps. Raising the routed repair's margin to 10 ps is the next
-step; it was not run before this record.
+missed by 0.8 ps. The cause turned out to be the extraction, not the
+margin (see below).
 
 The workload power fell by two thirds because the macros' clocks stop with
 their units' gates (macro power 37.0 mW against 140.9 mW) and the delay lines
 and the other units no longer clock between blocks. The power of an idle
-interval before and after a burst was not measured: test=idle exists in the
-testbench but not yet as a sign-off workload.
+interval was measured later (runs idle-1 to idle-4 and idle-5 to idle-6, see
+below).
 
 The project's own checks on route-12 all passed: layout checks in each mode
 and corner (setup SS +9.2 ps, hold FF +6.6 ps, 0 router violations), clock
@@ -181,6 +181,132 @@ routed netlist (EQUIVALENT, 148 s) and the four-state run. These ran as
 their scripts on route-12, not through ``make``. Route-12 ran its stages from
 the tree on at 6 threads, on the synthesis and placement of route-8 (8
 threads).
+
+Hold margin, slew and the clean build (runs eco-13 to signoff-8)
+-----------------------------------------------------------------
+
+The routed repair of route-12 left +7.2 ps at FF in its own timing, and
+sign-off read +4.2 ps at the same SRAM write enable. Timing route-12's
+netlist in one session under the same constraints, once with the repair's
+SPEF and once with sign-off's, gave 7.24 and 4.19 ps, so the difference lies
+in the parasitics. The repair extracted its wires with the router's own
+extractor, which gave the median net 17% more capacitance than OpenROAD's
+extraction that sign-off uses. The router's extraction of the DEF, read with
+fresh LEFs, gave the same 7.2 ps, while OpenROAD's extraction of that DEF
+gave exactly sign-off's SPEF. The repair now writes the DEF and extracts it
+in OpenROAD (dbba79f). On route-12's routed layout (eco-13) it then found
+-2.2 ps before repair and left +7.2 ps after one round of 1,318 cells, at
+the same 8 ps margin.
+
+A clean checkout of dbba79f built with ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` (route-13) passed every check of the project, but its
+sign-off run signoff-7 failed electrical at SS::
+
+    fail slew/func/SS: 2 pins over; worst hold15218/Y 0.3785 ns (at most 0.32), hold18482/Y 0.3755 ns (at most 0.32)
+
+Both are HB1xp67 delay cells of the routed repair, each driving an SRAM data
+pin. The repair times FF alone, where these pins read 160 ps, and the new
+nets have no wires until the round is routed. A data slew limit of 130 ps in
+the repair session (320 ps over the SS to FF slew ratio of 2.4) alone left
+one such cell at 381.9 ps (eco-14), since the repair does not keep to the
+limit on nets that are not yet routed. The repair now also buffers, after
+each routed round, every delay cell over that limit with a BUFx2, and runs
+another round (ba1967f). On route-13's routed layout (eco-15) that took two
+rounds (1,320 cells, then one delay cell buffered and 19 cells), left hold at
++8.0 ps in the repair, and no pin over 320 ps at SS in a timing session of
+its own. signoff-7 was stopped after the failure had been read.
+
+The bump feed points were also regenerated for the present die (3545c24),
+since they had been written from route-7's taller DEF. Only their y moved,
+by 1.08 um.
+
+A clean checkout of 3545c24 built with ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` (route-14) in 24 minutes to the sign-off run, passed
+every check of the project and ended in SIGNOFF PASS after 55 minutes more
+(signoff-8: 27 checks passed; lock was not applicable because the checkout
+lay outside the project folder, and was compared in the release run). The
+console report is in ``runs/signoff_report.txt`` and the worst paths in
+``runs/worst_paths_signoff8.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-12 (signoff-6)
+     - route-14 (signoff-8)
+   * - Setup slack, SS (func / shift)
+     - +12.6 / +22.4 ps
+     - +12.4 / +21.5 ps
+   * - Hold slack, FF (func / shift)
+     - +4.2 / +4.2 ps
+     - +8.0 / +8.0 ps
+   * - Hold slack, TT and SS
+     - +9.7 and +10.6 ps
+     - +9.8 and +10.8 ps
+   * - Hold cells (after the tree, global route, routed repair)
+     - 2,620, 502, 982: 4,104
+     - 2,620, 502, 1,339: 4,461
+   * - Placed cells
+     - 105,817
+     - 106,175
+   * - Workload power, IR drop
+     - 58.4 mW, 0.42%
+     - 58.4 mW, 0.42%
+   * - Core insertion at SS, crossing pair skew
+     - 331.9 to 360.0 ps, 18.2 ps
+     - 331.9 to 360.0 ps, 18.2 ps
+
+The worst hold at FF is now at the sample store's write data from capture
+(1 cell), and the macro inputs that set the old figure read more. The own
+checks of route-14 all passed in the same ``make signoff``: floorplan (74.0%
+utilization, 78.5% density, 12.8% SLVT), layout checks, clock report, clock
+slew (no pin over 60 ps), gating (99.6%), four-state run, random-start
+resets (20 of 20), idle gates, scan flush (17 of 17 chains) and equivalence
+of the routed netlist (EQUIVALENT, 136 s).
+
+Idle power
+----------
+
+The bench's idle run (+test=idle) holds the block enabled and quiet for 2,500
+core cycles before and after one burst. ``make idle-power`` measures each
+interval with sign-off's power check on a scratch configuration whose
+workload is that run and whose window is that interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 15 15 15 15
+
+   * - Layout
+     - Interval
+     - Total
+     - Macros
+     - Clock
+     - Leakage
+   * - route-7 (idle-1, idle-2)
+     - before, after
+     - 161.1 mW
+     - 140.7 mW
+     - 6.9 mW
+     - 3.7 mW
+   * - route-13 (idle-3, idle-4)
+     - before, after
+     - 18.3 mW
+     - 17.1 mW
+     - 0.7 mW
+     - 3.8 mW
+   * - route-14 (idle-5, idle-6)
+     - before, after
+     - 18.3 mW
+     - 17.1 mW
+     - 0.7 mW
+     - 3.8 mW
+
+Before the gating, an idle block drew 89% of its workload power, nearly all
+of it in the SRAM macros, whose clocks ran on. With the gates closed the
+macros draw only their leakage and the 1.05 mW that the configuration adds
+to each fakeram (13.65 mW of the 17.1 mW). Route-7's run used the present
+testbench and constraints on route-7's netlist.
 
 Surviving mutants and random starts
 -----------------------------------

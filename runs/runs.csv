@@ -73,3 +73,7 @@ eco-14,route,core,,,7.2,,0,,,dbba79f (route-13 routed layout; slew limit 130 ps 
 eco-15,route,core,12.4,,8.0,,0,,,dbba79f (route-13 routed layout; slow delay cells buffered; no pin over 320 ps at SS),closure.rst
 route-14,route,core,,,8.0,0,0,32468,106175,3545c24 (clean checkout; make signoff; 4,461 hold cells; all own checks pass),closure.rst
 signoff-8,signoff,core,12.4,0,8.0,0,0,19316,106175,3545c24 (route-14; SIGNOFF PASS with --record; lock not compared outside the project folder),closure.rst
+idle-5,power,,,,,,,,,3545c24 (route-14; idle interval before the burst; 18.3 mW),closure.rst
+idle-6,power,,,,,,,,,3545c24 (route-14; idle interval after the burst; 18.3 mW),closure.rst
+handoff-2,handoff,,,,,,,,,3545c24 (route-14; views in 303 s; LEF model and netlist checks pass; 8 of 8 bad views fail),handoff.rst
+release-1,signoff,core,12.4,0,8.0,0,0,19316,106175,94c4a31 (route-14; --release; SIGNOFF PASS 29 passed; lock and record compared),release_1_0.rst
