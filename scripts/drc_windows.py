@@ -3,7 +3,9 @@
 """Place each window that a sign-off DRC run cut from the GDS on the die's
 grid of windows, and count the union over several runs.
 
-    python scripts/drc_windows.py RUN_FOLDER...
+    python scripts/drc_windows.py [--die WIDTH HEIGHT] RUN_FOLDER...
+
+The die defaults to the present outline; route-7's was 264.978 x 176.85 um.
 
 Run it with a Python that has the klayout module.
 """
@@ -14,8 +16,8 @@ import sys
 import klayout.db as db
 
 # die and window grid of the routed block
-DIE_WIDTH = 264.978
-DIE_HEIGHT = 176.85
+DIE_WIDTH = 261.846
+DIE_HEIGHT = 174.69
 COLUMNS = 27
 ROWS = 18
 
@@ -40,6 +42,10 @@ def window_of(path):
 
 
 def main(folders):
+    global DIE_WIDTH, DIE_HEIGHT
+    if folders[:1] == ["--die"]:
+        DIE_WIDTH, DIE_HEIGHT = float(folders[1]), float(folders[2])
+        folders = folders[3:]
     if not folders:
         print("drc_windows: give one or more sign-off run folders")
         return 1
