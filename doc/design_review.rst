@@ -361,7 +361,8 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
      - Four more draws ran on route-7's GDS. Together the five reached 257
        windows, found no judged fault, and showed no rule beyond the stock
        markers of the first draw.
-     - runs drc-2 to drc-5 (``runs/drc_seeds.rst``)
+     - runs drc-2 to drc-5 on route-7, and release-1, drc-6 and drc-7 on
+       route-14 (196 of 486 windows, no judged fault; ``runs/drc_seeds.rst``)
    * - RV-6
      - The RTL assertions could fire before reset acts when a run starts from
        a random state, so the random-start reset runs were not in CI.

@@ -56,3 +56,41 @@ and stock blocks break the same rules; they were not examined one by one.
 The other 229 windows have not been checked by any run. The draws ran on
 route-7's GDS; the layout of the clock-gated RTL was checked only by the
 default draw of its whole sign-off run.
+
+Draws on release 1.0 (runs drc-6 and drc-7)
+-------------------------------------------
+
+Two more draws ran on route-14's GDS, the layout of release 1.0, beside the
+default draw of the release run::
+
+    signoff run signoff/bpp.toml --only drc --seed N -j 3 --out build/signoff/drc14_seedN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 16 44
+
+   * - Run
+     - Seed
+     - Judged faults
+     - Stock markers
+     - Rules with stock markers
+   * - release-1
+     - default
+     - 0
+     - 132,622
+     - 15
+   * - drc-6
+     - 2
+     - 0
+     - 134,005
+     - 14
+   * - drc-7
+     - 3
+     - 0
+     - 128,526
+     - 15
+
+The three draws reached 196 of the 486 windows of route-14's die
+(``scripts/drc_windows.py``, with the present outline). None found a judged
+fault, and every rule with stock markers is one of those listed above. The
+other 290 windows of the released GDS have not been checked by any run.

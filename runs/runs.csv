@@ -77,3 +77,5 @@ idle-5,power,,,,,,,,,3545c24 (route-14; idle interval before the burst; 18.3 mW)
 idle-6,power,,,,,,,,,3545c24 (route-14; idle interval after the burst; 18.3 mW),closure.rst
 handoff-2,handoff,,,,,,,,,3545c24 (route-14; views in 303 s; LEF model and netlist checks pass; 8 of 8 bad views fail),handoff.rst
 release-1,signoff,core,12.4,0,8.0,0,0,19316,106175,94c4a31 (route-14; --release; SIGNOFF PASS 29 passed; lock and record compared),release_1_0.rst
+drc-6,drc,,,,,,0,,,3545c24 (route-14 GDS; seed 2; 98 windows),drc_seeds.rst
+drc-7,drc,,,,,,0,,,3545c24 (route-14 GDS; seed 3; 196 of 486 windows with release-1 and drc-6),drc_seeds.rst
