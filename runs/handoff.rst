@@ -5,7 +5,10 @@ Run handoff-2 built the hand-off views of route-14, the layout of release
 1.0, with ``make handoff HANDOFF_JOBS=3 -j 3
 HANDOFF_REFERENCE=build/signoff/bpp/report.json`` in the clean checkout of
 3545c24 that ``make signoff`` had built and signed off (signoff-8), and checked
-them with ``make handoff-checks`` and ``make handoff-cases``. The views took
+them with ``make handoff-checks`` and ``make handoff-cases``. After the model
+check's bound was derived anew (see below), the model check and its bad-view
+case ran again with the script of acb6889, directly and with
+``tests/cases/handoff/run_cases.py --only model``. The views took
 303 s from an empty folder. The integration guide tells how to use them.
 Run handoff-1 had built the first views from route-7 (RTL 4d4d375) while the
 scripts were written.
