@@ -23,10 +23,13 @@ command -v poppy > /dev/null || {
 }
 
 # With --broken, run on a copy of the RTL that the maker script breaks.
-rtl=rtl
+# DESIGN_JSON and RTL_DIR name a patched copy of the sources.
+source_rtl=${RTL_DIR:-rtl}
+export RTL_DIR=$source_rtl
+rtl=$source_rtl
 if [ -n "$broken" ]; then
   rm -rf "$build/rtl"
-  python3 "$broken" rtl "$build/rtl"
+  python3 "$broken" "$source_rtl" "$build/rtl"
   rtl=$build/rtl
 fi
 
@@ -36,14 +39,16 @@ python3 tb/gate_probe.py "$rtl" "$build/bpp_tb_gate_probe.sv"
 # list the sources as the bench item lists them, with the models and the probe
 python3 - "$build/files.f" "$rtl" "$build/bpp_tb_gate_probe.sv" <<'EOF'
 import json
+import os
 import sys
 
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 rtl = sys.argv[2]
 models = ["sim/fakeram_256x64.v", "sim/fakeregfile_128x64.v", "sim/cells/ICGx2_ASAP7_75t_L.v"]
 with open(sys.argv[1], "w") as handle:
     for path in design["files"]:
-        handle.write(rtl + path[len("rtl"):] + "\n" if path.startswith("rtl/") else path + "\n")
+        source = os.environ["RTL_DIR"]
+        handle.write(rtl + path[len(source):] + "\n" if path.startswith(source + "/") else path + "\n")
     for path in models + design["bench"]["files"] + [sys.argv[3]]:
         handle.write(path + "\n")
 EOF

@@ -18,9 +18,10 @@ command -v poppy > /dev/null || {
 # list the sources as the bench item lists them, with the cell and macro models
 python3 - "$build/files.f" <<'EOF'
 import json
+import os
 import sys
 
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 models = ["sim/fakeram_256x64.v", "sim/fakeregfile_128x64.v", "sim/cells/ICGx2_ASAP7_75t_L.v"]
 with open(sys.argv[1], "w") as handle:
     for path in design["files"] + models + design["bench"]["files"]:
