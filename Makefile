@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths reset-random idle-gates idle-power unit xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths reset-random idle-gates idle-power unit xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff signoff-release-1.0
 all: place
 
 # synthesis
@@ -277,11 +277,11 @@ idle-power:
 ci: function model-test place check-floorplan early final check-final layout-checks check-cases \
     gating xcheck reset-random idle-gates scan-flush equivalence-final
 
-# sign-off of a clean build: the project's own checks, then the whole
-# sign-off run (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# sign-off of release 1.0 from a clean build: the project's own checks, then
+# the whole sign-off run (make signoff signs off the ECO, in flow/eco1.mk)
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
-signoff: final check-final layout-checks clock-report clock-slew gating xcheck reset-random idle-gates \
+signoff-release-1.0: final check-final layout-checks clock-report clock-slew gating xcheck reset-random idle-gates \
     scan-flush equivalence-final
 	signoff run signoff/bpp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bpp
 
@@ -290,3 +290,4 @@ clean-flow:
 
 # hand-off views of the routed block and their checks
 include flow/handoff.mk
+include flow/eco1.mk
