@@ -11,21 +11,30 @@ ECO1_CELL_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) 
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 ECO1_LIBERTY  = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib.gz)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
+.PHONY: eco1-src eco1-synth eco1 eco1-unit eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
 
 # patched copy of the RTL and the testbench
 eco1-src: $(ECO1_SRC)/.patched
-$(ECO1_SRC)/.patched: eco/eco1.patch $(RTL) $(wildcard tb/*.sv) design.json scripts/eco_design.py
+$(ECO1_SRC)/.patched: eco/eco1_rtl.patch eco/eco1_tests.patch $(RTL) $(wildcard tb/*.sv tests/unit/*/*) \
+    design.json scripts/eco_design.py
 	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb design.json $(ECO1_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1.patch
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb sim design.json $(ECO1_SRC)/
+	cp -r tests/unit $(ECO1_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1_rtl.patch
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1_tests.patch
+	mkdir -p $(ECO1_SRC)/scripts
+	ln -s $(CURDIR)/model $(ECO1_SRC)/model
+	ln -s $(CURDIR)/scripts/gen_fft_twiddles.py $(ECO1_SRC)/scripts/
+	ln -s $(CURDIR)/tests/cases $(ECO1_SRC)/tests/cases
 	python3 scripts/eco_design.py --design design.json --copy $(ECO1_SRC) --out $(ECO1)/design.json
 	touch $@
 
 # synthesis of the patched RTL, with the frozen design's script
 eco1-synth: $(ECO1_NETLIST)
-$(ECO1_NETLIST): $(ECO1_SRC)/.patched $(SDC) $(SDC_SOURCED) tools/synth.tcl
+# The netlist follows the RTL patch alone, so a change of the tests does not
+# synthesize again.
+$(ECO1_NETLIST): eco/eco1_rtl.patch $(RTL) $(SDC) $(SDC_SOURCED) tools/synth.tcl | $(ECO1_SRC)/.patched
 	mkdir -p $(ECO1)/synth
 	$(SYNTHESIS) $(ECO1_NETLIST) $(ECO1)/synth/reports $(SDC) $(ECO1_RTL) 2>&1 | tee $(ECO1)/synth/synth.log
 	@test -s $@
@@ -73,7 +82,7 @@ ECO1_SOURCES = DESIGN_JSON=$(ECO1)/design.json RTL_DIR=$(ECO1_SRC)/rtl
 ECO1_LAYOUT_LOGS = $(foreach mode,func shift,$(foreach corner,slow fast,$(WORK)/checks_eco1/layout_$(mode)_$(corner).log))
 ECO1_FAULT ?= u_capture.u_unit_gate.u_cell/ENA=0
 
-eco1-checks: eco1 gate-enables scan-capture tap-reset eco1-equivalence
+eco1-checks: eco1 eco1-unit gate-enables scan-capture tap-reset eco1-equivalence
 	python3 scripts/check_floorplan.py --def $(ECO1_RESULTS)/6_final.def --config flow/config.mk \
 	  --platform $(PLATFORM_DIR)
 	mkdir -p $(WORK)/checks_eco1
@@ -96,6 +105,12 @@ eco1-checks: eco1 gate-enables scan-capture tap-reset eco1-equivalence
 	$(ECO1_SOURCES) tools/idle_gates.sh $(WORK)/eco1_idle_gates
 	$(ECO1_SOURCES) tools/idle_gates.sh --broken tests/cases/idle_gates/open_gate.py $(WORK)/eco1_idle_gates_case
 	tools/scan_flush.sh $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/scan_chains.txt $(WORK)/eco1_scansim
+
+# unit benches of the patched copy, the tap port's with the read count of
+# each tap buffer entry in a pass
+eco1-unit: $(ECO1_SRC)/.patched
+	$(MAKE) -C $(ECO1_SRC)/tests/unit BUILD=$(CURDIR)/$(WORK)/eco1_unit
+	for bench in $(ECO1_SRC)/tests/unit/*/run.sh; do sh $$bench || exit 1; done
 
 # equivalence of the ECO's routed netlist with the patched RTL
 eco1-equivalence: $(ECO1_RESULTS)/6_final.gds

@@ -1,11 +1,14 @@
 # Hand-off views of the routed block and their checks
 
-# Results folder of the flow, which the views are built from, and the clock
-# report of the same layout. Point both at another run to hand that over.
+# Results folder of the flow, which the views are built from, the clock
+# report of the same layout and the sign-off report that the netlist check
+# compares with. They name release 1.1, the layout of functional ECO 1;
+# release 1.0 is handed over with HANDOFF_RESULTS=$(RESULTS),
+# HANDOFF_CLOCKREP=$(WORK)/clockrep/report and HANDOFF_REFERENCE=runs/signoff.csv.
 HANDOFF           ?= build/handoff
-HANDOFF_RESULTS   ?= $(RESULTS)
-HANDOFF_CLOCKREP  ?= $(WORK)/clockrep/report
-HANDOFF_REFERENCE ?= runs/signoff.csv
+HANDOFF_RESULTS   ?= $(WORK)/results/asap7/bpp/eco1
+HANDOFF_CLOCKREP  ?= $(WORK)/clockrep_eco1/report
+HANDOFF_REFERENCE ?= build/signoff/bpp_eco1/report.json
 HANDOFF_JOBS      ?= 3
 
 # Every timing session runs on one thread, so HANDOFF_JOBS sessions run at

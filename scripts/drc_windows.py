@@ -3,7 +3,7 @@
 """Place each window that a sign-off DRC run cut from the GDS on the die's
 grid of windows, and count the union over several runs.
 
-    python scripts/drc_windows.py [--die WIDTH HEIGHT] RUN_FOLDER...
+    python scripts/drc_windows.py [--die WIDTH HEIGHT] [--list FILE] RUN_FOLDER...
 
 The die defaults to the present outline; route-7's was 264.978 x 176.85 um.
 
@@ -43,9 +43,13 @@ def window_of(path):
 
 def main(folders):
     global DIE_WIDTH, DIE_HEIGHT
+    listing = None
     if folders[:1] == ["--die"]:
         DIE_WIDTH, DIE_HEIGHT = float(folders[1]), float(folders[2])
         folders = folders[3:]
+    if folders[:1] == ["--list"]:
+        listing = folders[1]
+        folders = folders[2:]
     if not folders:
         print("drc_windows: give one or more sign-off run folders")
         return 1
@@ -59,6 +63,13 @@ def main(folders):
         union |= windows
         print(f"drc_windows: {folder}: {len(cuts)} cuts, {len(windows)} windows")
     print(f"drc_windows: {len(union)} of {COLUMNS * ROWS} windows reached")
+    if listing:
+        with open(listing, "w") as out:
+            out.write("# window column row (x from 0 to %d, y from 0 to %d), reached or not\n" % (COLUMNS - 1, ROWS - 1))
+            for column in range(COLUMNS):
+                for row in range(ROWS):
+                    out.write(f"{column} {row} {'reached' if (column, row) in union else 'not reached'}\n")
+        print(f"drc_windows: window list written to {listing}")
     return 0
 
 
