@@ -11,7 +11,7 @@ ECO1_CELL_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) 
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 ECO1_LIBERTY  = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib.gz)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-unit eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
+.PHONY: eco1-picture eco1-src eco1-synth eco1 eco1-unit eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
 
 # patched copy of the RTL and the testbench
 eco1-src: $(ECO1_SRC)/.patched
@@ -162,3 +162,9 @@ eco1-idle-power: $(ECO1_RESULTS)/6_final.gds
 	  python3 -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print('idle-power: $$window', ', '.join('%s %.2f' % (k, f[k]) for k in ('power_mw','clock_power_mw','macro_power_mw','leakage_power_mw','workload_ns')))" \
 	    $(ECO1_IDLE_OUT)/$$window/signoff/report.json || exit 1; \
 	done
+
+# small picture of the ECO's routed layout for the README
+eco1-picture: $(ECO1_RESULTS)/6_final.gds
+	DEF_FILE=$(ECO1_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(WORK)/final_eco1.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(WORK)/logs/picture_eco1.log
+	convert $(WORK)/final_eco1.png -resize 720x -colors 32 runs/final.png

@@ -173,18 +173,14 @@ proc reference_net {reference} {
       return [pin_net [find_inst [lindex $reference 1]] [lindex $reference 2]]
     }
     port {
-      # Take an input port after its input buffer.
+      # Take an input port after its input buffer, which may be a delay
+      # cell that hold repair put there.
       set net [[$block findBTerm [lindex $reference 1]] getNet]
-      set buffers {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          lappend buffers [$iterm getInst]
-        }
+      set loads [$net getITerms]
+      if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        utl::error FLW 913 "eco: port [lindex $reference 1] has no single input buffer"
       }
-      if {[llength $buffers] == 1} {
-        return [[[lindex $buffers 0] findITerm Y] getNet]
-      }
-      return $net
+      return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
   }
   utl::error FLW 914 "eco: unknown reference $reference"
