@@ -412,10 +412,14 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
      - With ``test_mode`` forcing every gate open in test, a stuck-at fault on
        a gate's enable cannot be seen by any scan pattern.
      - medium
-     - Open. Driving the unit and inferred gates' test enable from
-       ``scan_en`` would open them in shift only and let capture test the
-       enables. Not done in this change.
-     - none yet
+     - Fixed in functional ECO 1 (release 1.1). The unit, delay-line and
+       inferred gates take ``scan_en``, so they open in shift only; the
+       divider and ``tap_clk`` gates keep ``test_mode`` (specification,
+       section "Test").
+     - make scan-capture on the ECO's layout: one capture with the gates on
+       their enables, and a stuck-at 0 on ``u_capture``'s gate enable seen
+       in the unloaded data; the same fault unseen on release 1.0's layout;
+       scan flush of every chain and shift timing in sign-off
    * - RV1-R4
      - A gate inferred on the peak search's running maximum puts its compare
        on the gate's enable, timed against the earlier clock at the gate.
@@ -427,9 +431,16 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
      - The ``tap_clk`` gate's reset term asserts asynchronously, so a reset
        arriving near a quarter edge can put a runt edge on ``tap_clk``.
      - medium
-     - Open. The term predates the gating change; forming it from a register
-       on the free core clock would remove the hazard.
-     - none yet
+     - Fixed in functional ECO 1. The term is ``tap_run``, a core register
+       without asynchronous clear that takes ``reset_block_n`` at every core
+       edge; ``tap_clk`` gives at most one whole pulse after the fall
+       (specification, section "Core reset").
+     - make gate-enables: each divider and ``tap_clk`` gate enable ends at
+       core registers without asynchronous pins on the ECO's layout, and
+       fails on release 1.0's; make tap-reset: ``core_rst_n`` asserted at 28
+       offsets of a quarter period with three lengths, every pulse whole,
+       no enable change in the 30 ps before an edge, at most one pulse on the
+       first two edges, restart on edge 46; fails on release 1.0
    * - RV1-R6
      - Below the divider gates, "every gate opens in reset" does not hold
        while the phase counter is held.
@@ -443,6 +454,74 @@ and the changed sections of the specification only (RV1-R1 to RV1-R7).
      - The tap buffer's gate opens on the chip enable, which the tap port
        holds over two half edges, so each read happens twice.
      - low
-     - Open. Read energy only; qualifying the read with the phase would halve
-       it.
-     - none yet
+     - Fixed in functional ECO 1. The buffer takes the read only at the
+       middle half edge (phase 1 to 2), and the port raises ``tb_re`` for
+       one quarter cycle per word, so a stall reads no word again.
+     - bench check of the reads of each tap buffer entry in a pass (every
+       run with a tap pass; release 1.0 fails it), and sign-off's workload
+       and idle power before and after (runs/eco1.rst)
+
+Review of functional ECO 1
+==========================
+
+The changes of functional ECO 1 (RV1-R3, RV1-R5 and RV1-R7 above) alter the
+clock and reset structure, so they were reviewed from the requirements and
+the changed sections of the specification only, before the patch was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1-R1
+     - With ``core_rst_n`` low from power-up, or after ``test_mode`` falls
+       behind a scan load, the phase counter and ``tap_run`` hold no defined
+       value, so ``tap_clk`` can pulse once on the first core edge with
+       undefined tap bus contents. Release 1.0 gave no pulse there.
+     - medium
+     - No circuit change, since only an asynchronous term avoids it. The
+       specification states the pulse, and the integration guide asks for
+       the equalizer's tap receivers to be held in reset until the block's
+       reset is released.
+     - the bench's reset entry check (one pulse allowed on the first two
+       edges), and the four-state run, which starts in this state
+   * - ECO1-R2
+     - A rise of ``core_rst_n`` inside the first flop's setup window delays
+       the whole release by one core edge, so the first ``tap_clk`` pulse is
+       on edge 47, not 46.
+     - low
+     - The specification gives edge 46, or 47 in that case, with ten
+       quarter edges of reset in both.
+     - test=reset_min and the random-start reset runs (restart edge check)
+   * - ECO1-R3
+     - The draft's read rule (drop ``tb_re`` in any quarter cycle without a
+       bus transfer) would repeat a word or halve the rate, because the word
+       must be read while the previous one is offered.
+     - medium
+     - The rule is stated by the output register: ``tb_re`` is high for the
+       quarter cycle after each load while words remain, which is what the
+       RTL does. The address is stable for two core cycles, not one.
+     - test=taps and test=throughput (one word per quarter cycle, order and
+       data against the model), and the read count per entry
+   * - ECO1-R4
+     - Stitching ``tap_run`` into a chain of the longest length makes that
+       chain one flop longer than release 1.0's test program expects.
+     - low
+     - ``tap_run`` joins chain 0, which was one flop short, so every core
+       chain holds 1,766 flops.
+     - make scan-flush on the ECO's layout (every chain's length checked)
+   * - ECO1-R5
+     - The draft's test notes were wrong on three counts: a fault on
+       ``tap_run``'s shared output breaks the chain and is found; some
+       inferred gates read the loaded phase, so capture needs the phase
+       model; the tap data register is behind its own gates in capture.
+     - low
+     - The specification's Test section lists the faults that scan cannot
+       detect by pin and states the phase dependence.
+     - make scan-capture (gates on their enables in capture)
+

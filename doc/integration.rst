@@ -9,9 +9,37 @@ ASAP7 with 27 SRAM macros inside, and it runs at 1.35 GHz at the slow corner
 Bauchite-BPP interface guide, and the function in the Bauchite-BPP
 specification.
 
-Every figure below is of release 1.0, the routed layout of run route-14
+Release 1.1 is release 1.0 with functional ECO 1 on its routed layout. The
+ECO changes what you see at three points, given in `Changes in release 1.1`_.
+The figures below are of release 1.0, the routed layout of run route-14
 (commit 3545c24), taken from its sign-off run signoff-8, its clock report or
-the hand-off views of run handoff-2, as named.
+the hand-off views of run handoff-2, as named. The ECO moves no cell of that
+layout, and its own timing figures are in the ECO's run record in ``runs/``.
+
+Changes in release 1.1
+======================
+
+* Test enables. The unit gates, the engine's delay-line gate and the gates
+  that synthesis infers take ``scan_en`` as their test enable, and the
+  divider and ``tap_clk`` gates keep ``test_mode``. In shift nothing changes.
+  In capture (``scan_en`` low, ``test_mode`` high) each unit and inferred gate
+  follows its functional enable, so your pattern generator must model those
+  gates as enables, some of which read the loaded phase counter. Release 1.0
+  held them open.
+* ``tap_clk`` in reset. The gate's reset term is now a core register, so
+  ``tap_clk`` can give one more whole pulse on the first or second core edge
+  after ``core_rst_n`` falls, and the equalizer may take the word that was on
+  the bus on it. At power-up, and when ``test_mode`` falls after a scan load,
+  one pulse with undefined tap bus contents can come on the first core edge
+  while ``core_rst_n`` is low. Hold the equalizer's tap receivers in reset
+  until this block's ``core_rst_n`` is released. The first ``tap_clk`` pulse
+  after the release is on core edge 46 (47 if the release meets the first
+  edge inside the synchronizer's setup window), as in release 1.0.
+* Scan chain 0 holds one more flop, ``u_clocks.tap_run``, and now has 1,766
+  flops like chains 1 to 15 (see `Scan`_).
+
+The tap buffer reads each word once per pass in release 1.1, which changes
+no port.
 
 Views
 =====
@@ -300,7 +328,8 @@ time. Both assert asynchronously.
      - 4 core cycles
      - Resets the core, half and quarter logic. Bursts in flight are lost,
        registers and counters return to reset, the tables keep their
-       contents, ``tap_clk`` stops low within one core cycle, and
+       contents, ``tap_clk`` stops low within two core edges (at most one
+       more whole pulse, see `Changes in release 1.1`_), and
        ``rx_*``, ``burst_window`` and ``tap_ready`` are ignored. The AHB side
        answers accesses that need the core with ERROR, except one already
        under way at the fall, which may still complete within 4 hclk edges.
@@ -326,9 +355,11 @@ Connect ``scan_in[15:0]`` and ``scan_out[15:0]`` to chains shifted on
 ``core_clk``, and ``scan_in[16]`` and ``scan_out[16]`` to the chain shifted
 on ``hclk``. Shift at 100 MHz on both clocks with ``scan_en`` at 1,
 ``test_mode`` at 1, and ``core_rst_n`` and ``hresetn`` held high.
-``test_mode`` opens every clock gate inside, so every core, half and quarter
-register shifts on ``core_clk``, and ``tap_clk`` follows ``core_clk``. Tie
-``test_mode`` and ``scan_en`` to 0 in functional operation.
+``scan_en`` opens the unit and inferred clock gates and ``test_mode`` the
+divider and ``tap_clk`` gates, so every core, half and quarter register
+shifts on ``core_clk``, and ``tap_clk`` follows ``core_clk`` while
+``test_mode`` is high. In capture the unit and inferred gates follow their
+enables. Tie ``test_mode`` and ``scan_en`` to 0 in functional operation.
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +369,7 @@ register shifts on ``core_clk``, and ``tap_clk`` follows ``core_clk``. Tie
      - Clock
      - Flops
      - Output
-   * - 0
-     - ``core_clk``
-     - 1,765
-     - inverted
-   * - 1 to 15
+   * - 0 to 15
      - ``core_clk``
      - 1,766 each
      - not inverted
@@ -353,8 +380,9 @@ register shifts on ``core_clk``, and ``tap_clk`` follows ``core_clk``. Tie
 
 Each scan flop drives the next one's scan input from its inverted output, so
 a chain with an odd number of flops delivers its data inverted. The chain
-order and lengths are those of the released layout, which the scan flush
-passed in full. The order itself is not among the views (see `What the
+order and lengths are those of the release 1.1 layout, which the scan flush
+passed in full. In release 1.0 chain 0 had 1,765 flops and an inverted
+output. The order itself is not among the views (see `What the
 views leave out`_). The reset synchronizers, the quarter-edge counter and the
 flops with an asynchronous clear are not on a chain.
 

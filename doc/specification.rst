@@ -594,6 +594,18 @@ m + 128. At B = 1 the one lane takes bins 2m, 2m + 1, 2m + 256 and 2m + 257 in
 four half cycles. It holds each even bin in a register, so that tap words m
 and m + 128 are still written whole.
 
+The tap port reads each word of the buffer once per pass. Its read enable
+``tb_re`` is high for the one quarter cycle after each quarter edge at which
+the port's output register loads a word (the bus took a word, or the register
+was empty) while words remain. The buffer takes the read only at the half
+edge in the middle of that quarter cycle, where the phase goes from 1 to 2 and
+``tb_raddr`` has been stable for two core cycles, and not at the half edge
+that is also the next quarter edge. The macros hold their read data until
+their next access, and no other access reaches them while the port owns the
+buffer, so the word waits on ``tb_rdata`` for as long as ``tap_ready`` stalls
+the bus. Release 1.0 read every word at both half edges of its quarter cycle
+and again in every stalled quarter cycle (design review, RV1-R7).
+
 Clocks and crossings
 ====================
 
@@ -641,7 +653,15 @@ a quarter edge. The gate enables are:
    * - quarter
      - phase = 3
    * - ``tap_clk``
-     - phase = 3 and the block out of reset
+     - phase = 3 and ``tap_run``
+
+``tap_run`` is a core register on the free core clock, without asynchronous
+clear or set, that takes ``reset_block_n`` at every core edge. Every input of
+the three enables is therefore a register on the core clock, so an enable
+changes only just after a core edge and the gate's setup check times it.
+Release 1.0 formed the ``tap_clk`` term from ``reset_block_n`` itself, which
+``core_rst_n`` clears asynchronously, so that enable could change inside the
+gate latch's setup window and cut a runt pulse (design review, RV1-R5).
 
 The gates are integrated clock gates, and ``test_mode`` is their test enable.
 While the phase counter is held in reset (phase = 0) all three are closed. The
@@ -831,7 +851,11 @@ A synthesis of this RTL has 28,361 registers. Of these, 27,944 (98.5%) sit
 behind a unit gate, 19,031 of them also behind the engine's delay-line gate,
 301 sit behind gates that synthesis infers alone, and 116 take a free clock.
 
-Every gate, the unit gates included, opens while ``test_mode`` is high.
+The unit gates, the engine's delay-line gate and the gates that synthesis
+infers take ``scan_en`` as their test enable, so they are forced open in shift
+only. In capture each follows its functional enable, and a stuck-at fault on
+an enable changes which registers capture (design review, RV1-R3). The
+divider gates and the ``tap_clk`` gate take ``test_mode`` (see Test).
 
 Resets
 ======
@@ -865,10 +889,46 @@ A core reset alone does the following:
 * The AHB side sees the reset within four hclk edges and from then on answers
   every access that needs the core with ERROR, until it sees the release. The
   interface guide gives the outcome of an access under way.
-* ``tap_clk`` stops and restarts only after quarter edges have cleared
-  ``tap_valid``. The equalizer therefore never takes a stale word while the
-  block is in reset, and never sees the core rate while the phase counter is
-  held (design review, case R2-3).
+* ``tap_clk`` stops within two core edges and restarts only after quarter
+  edges have cleared ``tap_valid``, as the next paragraphs give. It never
+  shows the core rate while the phase counter is held (design review, case
+  R2-3).
+
+``tap_clk`` on reset entry: let edge k be the first core edge after
+``core_rst_n`` falls. A pulse at edge k is whole, because its enable comes
+from registers that changed at edge k - 1. If edge k samples the reset,
+``tap_run`` and the phase counter clear there and the gate stays closed from
+edge k + 1 on. If the fall comes too close to edge k for their setup, those
+registers may take their functional values once more, and a pulse at edge
+k + 1 is possible, again whole. Edges k and k + 1 cannot both be quarter
+edges, so ``tap_clk`` gives at most one pulse after ``core_rst_n`` falls, on
+one of the first two core edges, and none from edge k + 2 on. That pulse is a
+quarter edge for the tap port as well. The port's registers take their
+synchronous reset on it, and the equalizer may take the word that was on the
+bus before the fall. A reset in mid-drain leaves the equalizer with an
+incomplete burst in either release. Release 1.0 closed the gate at once, from
+the asynchronous ``reset_block_n``.
+
+At power-up, and when ``test_mode`` falls after a scan load, the phase
+counter and ``tap_run`` hold no defined value until the first core edge with
+``core_rst_n`` low. ``tap_clk`` can then give one pulse, with undefined tap
+bus contents, on that first edge, and none after it. The equalizer's tap
+receivers must therefore be held in reset until the block's reset is
+released.
+
+``tap_clk`` on reset exit: ``reset_block_n`` rises on a quarter edge, 42 core
+edges after ``core_rst_n`` rises, and ``tap_run`` one core edge later. The
+first ``tap_clk`` pulse is on the next quarter edge, core edge 46, as in
+release 1.0. If the rise of ``core_rst_n`` meets the first core edge inside
+the synchronizer's setup window, every edge of the sequence comes one core
+edge later (47). The tap port's quarter registers have taken ten quarter
+edges of reset before the equalizer sees an edge.
+
+A flop that samples the reset inside its setup window can go metastable.
+The gate latch takes the enable while the core clock is low, so a metastable
+``tap_run`` or phase bit has about one core period, less the enable logic and
+the latch setup, to resolve before it could cut a pulse. The phase counter has
+sampled the asynchronous ``reset_phase_n`` in the same way since release 1.0.
 
 Bridge and AHB reset
 --------------------
@@ -962,13 +1022,29 @@ its clock, counting the edge that may miss the change.
 Test
 ====
 
-The block has full scan with muxed scan flops. ``test_mode`` forces every
-clock gate on, the divider gates, the unit gates, the engine's delay-line gate
-and the gates that synthesis infers alike. In shift, all core, half and
-quarter registers therefore shift on ``core_clk`` and the AHB registers on
-``hclk``. Shift runs at 100 MHz on ``core_clk`` and ``hclk``. In the
-shift mode the divided clocks are not defined, because their gates are forced
-on.
+The block has full scan with muxed scan flops. ``scan_en`` opens the unit
+gates, the engine's delay-line gate and the gates that synthesis infers in
+shift, and ``test_mode`` opens the divider gates and the ``tap_clk`` gate in
+shift and capture. In shift, all core, half and quarter registers therefore
+shift on ``core_clk`` and the AHB registers on ``hclk``. Shift runs at 100 MHz
+on ``core_clk`` and ``hclk``. In the shift mode the divided clocks are not
+defined, because their gates are forced on.
+
+In capture (``scan_en`` low, ``test_mode`` high) the half and quarter clocks
+pulse with every capture pulse, so the three domains capture on the same
+pulse. Below them, each unit and inferred gate follows its functional
+enable. A pattern must therefore model those enables, some of which read the
+loaded phase counter (``half_next`` and ``quarter_next``), and the registers
+behind a closed gate keep their loaded values. A stuck-at fault on an enable
+is seen in the unloaded data, where release 1.0, whose gates all took
+``test_mode``, could not see it (design review, RV1-R3).
+
+The ``tap_clk`` gate follows the quarter gate, so that the equalizer's tap
+receivers get a pulse on every capture pulse. A stuck-at fault on the branch
+of ``tap_run``'s output into the gate's enable, on the enable's AND term or on
+the gate's enable pin is therefore not detectable by scan. So is a stuck-at 0
+on the tap buffer's read-phase term, which only withholds reads. A fault on
+``tap_run``'s output itself breaks chain 0 and is found by the chain test.
 
 .. list-table::
    :header-rows: 1
@@ -985,7 +1061,9 @@ on.
      - AHB slave and the hclk side of the bridge
 
 No chain has more than 2,000 flops or mixes clocks, and no chain ends on the
-first stage of a synchronizer. The only unscanned flops are those of the reset
+first stage of a synchronizer. ``tap_run`` joins chain 0, the one chain that
+was one flop shorter than the others, so every core chain now holds 1,766
+flops and the longest is as long as in release 1.0. The only unscanned flops are those of the reset
 synchronizers and the quarter-edge counter, which need an asynchronous clear. The
 flow stitches the chains, so ``scan_out`` is tied to 0 in the RTL.
 
@@ -1168,6 +1246,13 @@ The tree must meet these limits at the slow and the fast corner:
      - 22 ps and 10 ps
    * - Slew at every pin of the clock network, each mode and corner
      - at most 60 ps
+
+The insertion delay limits hold the nominal arrival, midway between the early
+and the late arrival that the 5% on-chip variation derates give. The derate is
+a margin of timing analysis, and the top level applies it again to every path
+that it times through this block's clock, so holding the late arrival to the
+limit as well would count it twice. The late arrival is reported beside the
+nominal one (run route-14, core at SS: 360.0 ps nominal, 388.6 ps late).
 
 The slew limit is that of sign-off at the register clock pins, held at the
 slow corner, where edges are slowest, and at every pin of the tree, gates and
