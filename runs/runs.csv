@@ -79,3 +79,9 @@ handoff-2,handoff,,,,,,,,,3545c24 (route-14; views in 303 s; LEF model and netli
 release-1,signoff,core,12.4,0,8.0,0,0,19316,106175,94c4a31 (route-14; --release; SIGNOFF PASS 29 passed; lock and record compared),release_1_0.rst
 drc-6,drc,,,,,,0,,,3545c24 (route-14 GDS; seed 2; 98 windows),drc_seeds.rst
 drc-7,drc,,,,,,0,,,3545c24 (route-14 GDS; seed 3; 196 of 486 windows with release-1 and drc-6),drc_seeds.rst
+route-15,route,core,,,8.0,0,0,32468,106175,7a06eba (make final THREADS=8 in this checkout: release 1.0 rebuilt as the ECO's start; routed hold repair +8.04 ps in the flow's timing),eco1.rst
+eco1-1,route,core,,,,0,0,,,6327dca (ECO 1 with setup repair on the touched nets; removed two reset-tree buffers on placement estimates; superseded),eco1.rst
+eco1-2,route,core,,,,0,0,,,6327dca (ECO 1 without setup repair; tap_ready cone on the port net; superseded),eco1.rst
+signoff-9,signoff,core,,,,,,,,6327dca (eco1-2; design failed on a bind in the top-level bench; stopped),eco1.rst
+signoff-10,signoff,core,,,,,,,,51162de (eco1-2; electrical failed: tap_ready meets logic without a buffer; stopped),eco1.rst
+eco1-3,route,core,,,7.5,0,0,32468,106187,fecadf2 (ECO 1 on route-15: 45 cells added 33 removed 0 moved 431 nets rerouted; all own checks pass),eco1.rst

@@ -18,3 +18,22 @@ bpp,setup_slack_ns,0.012429
 bpp,synth_cells,92426
 bpp,timed_endpoints,119140
 bpp,wire_length_um,776173
+bpp_eco1,bench_bin_lanes,1
+bpp_eco1,bench_capacity_cycles,6718
+bpp_eco1,bench_preamble_cycles,12800
+bpp_eco1,bench_workload_end_ns,78846
+bpp_eco1,bench_workload_start_ns,44386
+bpp_eco1,cell_area_um2,19316.6
+bpp_eco1,core_area_um2,43874.7
+bpp_eco1,die_area_um2,45741.9
+bpp_eco1,excepted_endpoints,352
+bpp_eco1,exceptions,16
+bpp_eco1,hold_slack_ns,0.007478
+bpp_eco1,max_delays_ns,0.7407
+bpp_eco1,period_ns,0.7407
+bpp_eco1,power_mw,58.3087
+bpp_eco1,preamble_lane_cycles,6718
+bpp_eco1,setup_slack_ns,0.012809
+bpp_eco1,synth_cells,90533
+bpp_eco1,timed_endpoints,119144
+bpp_eco1,wire_length_um,775675
