@@ -94,3 +94,59 @@ The three draws reached 196 of the 486 windows of route-14's die
 (``scripts/drc_windows.py``, with the present outline). None found a judged
 fault, and every rule with stock markers is one of those listed above. The
 other 290 windows of the released GDS have not been checked by any run.
+
+Draws on release 1.1 (runs drc-8 and drc-9)
+-------------------------------------------
+
+The ECO's GDS (run eco1-3) differs from release 1.0's, so its windows were
+drawn afresh. Sign-off cuts a draw's windows from the seed within a few
+minutes of the start, before the deck runs. To reach as many new windows as
+possible with the few whole draws that fitted in the session, draws of the 18
+seeds 21 to 38 were started with ``--only drc --seed N -j 1``
+and stopped once their windows were cut; ``scripts/drc_windows.py`` placed
+the cuts, and the whole draws were then run in the order that adds the most
+windows not yet reached. The stopped draws judged nothing and count for no
+window. The whole draws::
+
+    signoff run signoff/bpp_eco1.toml --only drc --seed N -j 2 --out build/signoff/drc_eco1_sN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 16 44
+
+   * - Run
+     - Seed
+     - Judged faults
+     - Stock markers
+     - Windows reached, with the runs above
+   * - signoff-11
+     - default
+     - 0
+     - 132,563
+     - 98
+   * - drc-8
+     - 21
+     - 0
+     - 131,179
+     - 179
+   * - drc-9
+     - 24
+     - 0
+     - 130,626
+     - 213
+
+No draw found a judged fault, and every rule with stock markers is one of
+those listed above (13 to 15 rules a draw). The three draws reached 213 of
+the 486 windows. ``runs/drc_windows_eco1.txt`` lists every window by column
+(0 to 26, from the west edge, 9.698 um wide) and row (0 to 17, from the
+south edge, 9.705 um high) as reached or not; the 273 windows marked not
+reached have not been checked on the release 1.1 GDS.
+
+Each whole draw took 85 to 90 minutes with two jobs beside the sign-off runs,
+so no more fitted in the session. Draws of seeds 31 and 34, the next two in
+the order (they would have added 65 windows), were stopped unfinished when
+the session's runs ended, and count for nothing. The ECO stage placed its 41
+cells in 16 windows, of which 13 were reached; windows (7, 10), (10, 10) and
+(20, 8) hold new cells and were not. The surveyed seeds 21 to 38 together
+cover 368 windows, so even all of them would leave 118 unreached; reaching
+every window needs seeds beyond those surveyed.

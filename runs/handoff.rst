@@ -1,5 +1,32 @@
+Hand-off views of release 1.1 (run handoff-3)
+=============================================
+
+Run handoff-3 built the views of release 1.1, the layout of functional ECO 1
+(run eco1-3), with ``make handoff`` in the project folder, whose defaults
+now name that layout, its clock report and sign-off report signoff-11. It
+checked them with ``make handoff-checks`` and ``make handoff-cases``. The
+views are made by the same scripts as release 1.0's, described below.
+
+=====================  ===================================================  =========
+Check                  Result                                               Tolerance
+=====================  ===================================================  =========
+LEF against DEF        outline, 652 pins, shapes and sides equal            exact
+Models in a wrapper    every compared port of the 6 models within bounds    as below
+Netlist and SPEF       12 figures equal to signoff-11 within 0.01 ps        0.5 ps
+Stand-alone outputs    at most 30.19 ps worse than the block's (func, SS)   40 ps
+=====================  ===================================================  =========
+
+``make handoff-cases`` ended with ``HANDOFF CASES PASS: 8 of 8 bad views
+failed their check`` on the new views.
+
+For the integrator the views differ from release 1.0's in the test
+enables of the gates inside the netlist, in ``tap_clk``'s behaviour in reset
+and in chain 0's length (``doc/integration.rst``, section "Changes in release
+1.1"). The models, constraints and port budgets are unchanged in form; their
+figures move by the ECO's fractions of a picosecond.
+
 Hand-off views of release 1.0
-=============================
+-----------------------------
 
 Run handoff-2 built the hand-off views of route-14, the layout of release
 1.0, with ``make handoff HANDOFF_JOBS=3 -j 3
@@ -14,7 +41,7 @@ Run handoff-1 had built the first views from route-7 (RTL 4d4d375) while the
 scripts were written.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +108,7 @@ minimum input delay then has no driver delay behind it. The models are
 written so on purpose, and the chip's real drivers take that place.
 
 Estimates
----------
+~~~~~~~~~
 
 The SRAM macros have typical Liberty views only, with a derate of 10% in
 the constraints instead of corner data. Every slack through them, and so
@@ -90,7 +117,7 @@ integration guide, which rest on the same views and on a bump plan that
 the package has yet to confirm.
 
 Checks
-------
+~~~~~~
 
 =====================  ===============================================  ==========================
 Check                  Tolerance                                        Result
@@ -177,7 +204,7 @@ The last column is the range of output port slacks under the stand-alone
 constraints less those under the mode's.
 
 Bad views
----------
+~~~~~~~~~
 
 ``make handoff-cases`` (``tests/cases/handoff/``) makes bad copies of the
 views and runs each check on them. Each must fail on a difference that it
@@ -201,7 +228,7 @@ ran first under the 20 ps bound, where the tap port also failed, and again
 under the 40 ps bound (``HANDOFF MODEL FAIL: 2 port slacks of the models out of bounds``, both at ``timing_valid``).
 
 Open
-----
+~~~~
 
 The three checks are not part of ``make ci``, since the netlist check alone
 takes about 12 minutes on 3 threads. The LEF has no antenna figures, and the

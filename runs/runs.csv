@@ -85,3 +85,10 @@ eco1-2,route,core,,,,0,0,,,6327dca (ECO 1 without setup repair; tap_ready cone o
 signoff-9,signoff,core,,,,,,,,6327dca (eco1-2; design failed on a bind in the top-level bench; stopped),eco1.rst
 signoff-10,signoff,core,,,,,,,,51162de (eco1-2; electrical failed: tap_ready meets logic without a buffer; stopped),eco1.rst
 eco1-3,route,core,,,7.5,0,0,32468,106187,fecadf2 (ECO 1 on route-15: 45 cells added 33 removed 0 moved 431 nets rerouted; all own checks pass),eco1.rst
+slack-15,slack,core,12.4,0,8.0,,,,,7a06eba (route-15 timed alone; equals route-14's signoff-8),eco1.rst
+signoff-11,signoff,core,12.8,0,7.5,0,0,19317,106187,fecadf2 (eco1-3; SIGNOFF PASS with --record; 29 passed; frozen goals met),eco1.rst
+idle-7,power,,,,,,,,,fecadf2 (eco1-3; idle interval before the burst; 18.35 mW),eco1.rst
+idle-8,power,,,,,,,,,fecadf2 (eco1-3; idle interval after the burst; 18.35 mW),eco1.rst
+handoff-3,handoff,,,,,,,,,01fc915 (eco1-3; LEF model and netlist checks pass; 8 of 8 bad views fail),handoff.rst
+drc-8,drc,,,,,,0,,,fecadf2 (eco1-3 GDS; seed 21; 98 windows),drc_seeds.rst
+drc-9,drc,,,,,,0,,,fecadf2 (eco1-3 GDS; seed 24; 213 of 486 windows with signoff-11's default draw and drc-8),drc_seeds.rst
