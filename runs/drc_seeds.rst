@@ -143,7 +143,7 @@ south edge, 9.705 um high) as reached or not; the 273 windows marked not
 reached have not been checked on the release 1.1 GDS.
 
 Each whole draw took 85 to 90 minutes with two jobs beside the sign-off runs,
-so no more fitted in the session. Draws of seeds 31 and 34, the next two in
+so no more fitted in the session. Draws of seeds 31 and 34 (drc-10 and drc-11), the next two in
 the order (they would have added 65 windows), were stopped unfinished when
 the session's runs ended, and count for nothing. The ECO stage placed its 41
 cells in 16 windows, of which 13 were reached; windows (7, 10), (10, 10) and

@@ -236,3 +236,11 @@ The record was N/A because ``runs/signoff.csv`` had no rows of
 layout passed in ``make eco1-checks`` (above). ``make signoff`` as a whole
 was not run from a clean checkout: its parts ran in this checkout in order
 (``make final``, ``make eco1``, ``make eco1-checks``, the sign-off run).
+
+The release run ``signoff run signoff/bpp_eco1.toml --release -j 10``
+(release-2) ran from the project folder at commit 01fc915, which adds the
+recorded figures of signoff-11. It took 59 minutes and ended in SIGNOFF PASS
+with 30 checks passed: the locked limits were compared (lock), the 21
+recorded figures lay within 2% of signoff-11's (record), the frozen check and
+the ECO's eight goals passed, and nothing was open. Its console lines are in
+``runs/signoff_report.txt``.

@@ -92,3 +92,6 @@ idle-8,power,,,,,,,,,fecadf2 (eco1-3; idle interval after the burst; 18.35 mW),e
 handoff-3,handoff,,,,,,,,,01fc915 (eco1-3; LEF model and netlist checks pass; 8 of 8 bad views fail),handoff.rst
 drc-8,drc,,,,,,0,,,fecadf2 (eco1-3 GDS; seed 21; 98 windows),drc_seeds.rst
 drc-9,drc,,,,,,0,,,fecadf2 (eco1-3 GDS; seed 24; 213 of 486 windows with signoff-11's default draw and drc-8),drc_seeds.rst
+release-2,signoff,core,12.8,0,7.5,0,0,19317,106187,01fc915 (eco1-3; --release; SIGNOFF PASS 30 passed; lock and record compared),eco1.rst
+drc-10,drc,,,,,,,,,01fc915 (eco1-3 GDS; seed 31; stopped unfinished at the end of the session),drc_seeds.rst
+drc-11,drc,,,,,,,,,01fc915 (eco1-3 GDS; seed 34; stopped unfinished at the end of the session),drc_seeds.rst
