@@ -104,6 +104,20 @@ What changed
      - 111 removed or moved, 101 new
      - ``scripts/eco_frozen.py``, ``flow/eco_fill_names.tcl``
 
+The two counts of rerouted nets measure different things. The ECO script's
+log (``eco: 41 cells added, 33 removed, 350 nets rerouted`` in
+``6_0_eco.log`` of eco1-3, and the same in the clean-checkout rebuild) counts
+the nets whose wires the script itself destroyed and routed again: 309 nets
+of release 1.0 and the 41 new nets of its added cells. Sign-off's frozen
+check (431) counts every net whose wiring differs from release 1.0's routed
+DEF, new and removed nets included. Comparing the two DEFs net by net
+(eco1-3 against route-15) gives 353 nets with changed wiring, 45 new and 33
+removed, 431 in all. Of the 353, 309 are the script's; 4 are the nets that
+drive the 4 delay cells of the routed hold repair (``flow/eco_hold.tcl``,
+which also makes 4 of the 45 new nets), and 40 are neighbouring nets whose
+wires the detailed router moved to make room, which no script touched. The
+33 removed nets each held one of the 33 removed cells and went with it.
+
 The frozen check holds ports, pins, pin order, outline and placement against
 release 1.0's routed DEF. ``scripts/eco_frozen.py`` writes the table and
 fails if any start cell that is gone or moved is neither a filler nor a cell
@@ -122,7 +136,7 @@ on release 1.0's, and all passed:
    * - Check
      - Result
    * - Equivalence with the patched RTL
-     - EQUIVALENT (eqcheck through ``tools/equivalence.sh``)
+     - EQUIVALENT (the equivalence check, ``make eco1-equivalence``)
    * - Floorplan and scan targets
      - pass; 17 chains of 97 to 1,766 flops
    * - Layout checks, 2 modes x 2 corners
