@@ -11,7 +11,7 @@ ECO1_CELL_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) 
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 ECO1_LIBERTY  = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib.gz)
 
-.PHONY: eco1-picture eco1-src eco1-synth eco1 eco1-unit eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
+.PHONY: gds-digest eco1-picture eco1-src eco1-synth eco1 eco1-unit eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
 
 # patched copy of the RTL and the testbench
 eco1-src: $(ECO1_SRC)/.patched
@@ -168,3 +168,9 @@ eco1-picture: $(ECO1_RESULTS)/6_final.gds
 	DEF_FILE=$(ECO1_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(WORK)/final_eco1.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(WORK)/logs/picture_eco1.log
 	convert $(WORK)/final_eco1.png -resize 720x -colors 32 runs/final.png
+
+# digest of the ECO's GDS with the stream's dates left out, for comparing
+# two builds of one layout, and its cases
+gds-digest: $(ECO1_RESULTS)/6_final.gds
+	sh tests/cases/gds_digest/run_cases.sh $(WORK)/cases/gds_digest
+	python3 scripts/gds_digest.py $(ECO1_RESULTS)/6_final.gds

@@ -1,5 +1,5 @@
-Functional ECO 1 (runs route-15, eco1-1 to eco1-3)
-===================================================
+Functional ECO 1 (runs route-15, eco1-1 to eco1-3, signoff-12)
+============================================================
 
 Functional ECO 1 carries three fixes of the gating review into release 1.0's
 routed layout: the test enable of the unit and inferred clock gates moves
@@ -247,9 +247,7 @@ recorded. It took 73 minutes beside other runs and ended in SIGNOFF PASS::
 
 The record was N/A because ``runs/signoff.csv`` had no rows of
 ``bpp_eco1`` yet; the run wrote them. The project's checks of the same
-layout passed in ``make eco1-checks`` (above). ``make signoff`` as a whole
-was not run from a clean checkout: its parts ran in this checkout in order
-(``make final``, ``make eco1``, ``make eco1-checks``, the sign-off run).
+layout passed in ``make eco1-checks`` (above).
 
 The release run ``signoff run signoff/bpp_eco1.toml --release -j 10``
 (release-2) ran from the project folder at commit 01fc915, which adds the
@@ -258,3 +256,54 @@ with 30 checks passed: the locked limits were compared (lock), the 21
 recorded figures lay within 2% of signoff-11's (record), the frozen check and
 the ECO's eight goals passed, and nothing was open. Its console lines are in
 ``runs/signoff_report.txt``.
+
+Clean-checkout build (run signoff-12)
+-------------------------------------
+
+Run signoff-12 is ``make signoff THREADS=8`` in a fresh clone of commit
+624a16e (release 1.1's design; since fecadf2 only records and the
+locked limits of the compact outline were added), with
+an empty build folder and an empty home folder. It rebuilt release 1.0,
+made the ECO, ran every check of ``make eco1-checks`` and ended in SIGNOFF
+PASS on ``signoff/bpp_eco1.toml``, in 78 minutes beside two DRC draws, DRC
+seed surveys and the layout picture (load about 15 on 15 cores)::
+
+    PASS  frozen       6 of 6 items passed, 662 s
+    PASS  equiv        6 of 6 items passed, 678 s
+    PASS  drc          3 of 3 items passed, 2836 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bpp_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check is N/A there because the clone stands outside the project's
+folder; the record check compared all 21 recorded figures. The figures equal
+signoff-11's: setup +12.8 ps, hold +7.5 ps, 58.3 mW, 19,317 um² of cells.
+
+======================================  ============  ============
+Stage                                   Ended         Minutes
+======================================  ============  ============
+Synthesis of release 1.0                08:10         1
+Release 1.0 to the routed GDS           08:21         10
+ECO (synthesis, edits, hold, GDS)       08:27         6
+``make eco1-checks``                    08:40         13
+Sign-off run                            09:27         47
+======================================  ============  ============
+
+The ECO script's log in this build reads ``eco: 41 cells added, 33 removed,
+350 nets rerouted``, as in eco1-3. The GDS that this build wrote differs from
+the one that release-2 judged only in the dates that a GDS stream carries in
+its library and cell headers. ``scripts/gds_digest.py --same`` gives both
+the same digest with the 269 dates left out, and its cases show that the
+digest changes when one edge moves:
+
+=================================  ==================================================================
+GDS                                sha256
+=================================  ==================================================================
+eco1-3, judged by release-2        dbf718f59209910fd2b25149895e064943c8346ed47ead15fbabb25f16703419
+signoff-12, the clean build        c13b79862831cf0fea9d9adfed2420cd2c961cd5dcd713d67dbe03451fc7fa6a
+Both, dates left out               4b50ca08d50cf770b128dc96c3006a2ef65d31351b07ef524c6b8b403992af07
+=================================  ==================================================================
+
+The DRC draws of this session (``runs/drc_seeds.rst``) ran on the clean
+build's GDS.
+

@@ -95,3 +95,4 @@ drc-9,drc,,,,,,0,,,fecadf2 (eco1-3 GDS; seed 24; 213 of 486 windows with signoff
 release-2,signoff,core,12.8,0,7.5,0,0,19317,106187,01fc915 (eco1-3; --release; SIGNOFF PASS 30 passed; lock and record compared),eco1.rst
 drc-10,drc,,,,,,,,,01fc915 (eco1-3 GDS; seed 31; stopped unfinished at the end of the session),drc_seeds.rst
 drc-11,drc,,,,,,,,,01fc915 (eco1-3 GDS; seed 34; stopped unfinished at the end of the session),drc_seeds.rst
+signoff-12,signoff,core,12.8,0,7.5,0,0,19317,106187,624a16e (clean checkout; make signoff THREADS=8; SIGNOFF PASS 29 passed; record 21 of 21; GDS content equal to eco1-3),eco1.rst
