@@ -525,3 +525,142 @@ written.
        detect by pin and states the phase dependence.
      - make scan-capture (gates on their enables in capture)
 
+
+Review of the compact outline
+=============================
+
+The compact outline of release 2.0 (specification, section "Compact
+outline") changes the die, the channel widths, the pin pitch and the place
+of every macro under the power grid and the bumps. It was reviewed from the
+requirements, the floorplan section of releases 1.0 and 1.1 and the new
+section only, before any compact layout was placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The density bar assumes that every 10 um bin rises by as many points
+       as the mean. If bins scale with the mean, the 99th percentile reaches
+       95.4% and the bar is 82.7%, below the 82.9% planned.
+     - high
+     - The bar is judged on the placed compact layout, not on the model:
+       the 99th percentile of the 10 um bins must stay at or below the
+       densest bin that routed in release 1.1 (95.1%), with no global-route
+       overflow.
+     - ``scripts/area_classes.py --bin 10`` on the compact trials' placed
+       DEF, and their global route (runs/compact.rst)
+   * - CR-2
+     - The chosen die leaves 85 um² of cell growth before the bar and 8 um²
+       before the area limit, and hold cells and repair buffers are rebuilt.
+     - high
+     - The area limit is the specification's and does not yield. If the
+       routed layout passes the bar, the global route and timing decide,
+       and a miss of the bar is recorded with its figure.
+     - area table of the routed compact layout by class
+   * - CR-3
+     - The row gaps grow, so the middle band gets about 8% denser, not 6%,
+       and may sit near 85%.
+     - high
+     - Density is reported by region (band, strips, gaps), and the bar is
+       applied to the band.
+     - ``scripts/area_classes.py --region`` on the compact trials
+   * - CR-4
+     - The 60% channel share rests on one global route of release 1.0. The
+       stated 77% of free tracks follows from no stated definition (356
+       wires are 50.8% of all tracks and 84.7% of the pin tracks), and pin
+       stubs in a mirrored pair get 5.45 um instead of 6.56 um.
+     - high
+     - The 77% figure is withdrawn. The channel share stands only if the
+       detailed route of the compact layout leaves no fault in any channel
+       or in the strip above its mouth.
+     - router's DRC report of the compact route and sign-off's DRC draws of
+       its GDS (open until the compact layout is routed)
+   * - CR-5
+     - The fallback (share 0.55) misses the bar (84.5%), leaves the north
+       gap at 14.10 um and widens all 15 channels where one fails.
+     - high
+     - A failing channel is widened alone; the pass criterion is CR-4's.
+     - the compact route (open)
+   * - CR-6
+     - The band's routing supply falls by 7.7% on top of the denser
+       placement, and the probe spread the extra demand evenly instead of in
+       the inverter region.
+     - medium
+     - Judged on the compact global route by region against release 1.0's.
+     - ``scripts/congestion_regions.tcl`` on the compact global route
+   * - CR-7
+     - The clock tree is rebuilt with every macro moved, yet the hold cells
+       are carried over as set by skew. The count 3,868 (hold-3, hold-4) and
+       4,465 (table) disagree.
+     - medium
+     - The two counts are of different layouts (after the tree on route-7's
+       placement in hold-3 and hold-4, release 1.1's routed layout in the
+       table). The compact layout's insertion delay, crossing skew,
+       clock-pin slew and hold cells are measured as on release 1.1.
+     - clock report, clock slew and area table of the compact layout (open)
+   * - CR-8
+     - The grid keeps its origin while the macros move by up to 13.7 um, and
+       the band's current density rises by about 8%, not 5%.
+     - medium
+     - Sign-off's macro check asks every macro to reach the grid, and its
+       IR check runs on the compact layout with the bumps over its straps.
+     - sign-off macros and ir on the compact layout (open)
+   * - CR-9
+     - The section does not say where the 36 um bump checkerboard is
+       anchored or what becomes of a bump that misses its strap.
+     - medium
+     - ``scripts/bump_sources.py`` lays the checkerboard from the layout's
+       own straps, as for release 1.1; the compact configuration takes its
+       points from the compact DEF.
+     - sign-off ir on the compact layout (open)
+   * - CR-10
+     - The west pins move by 0.3 to 4.3 um against an abutting front end.
+     - medium
+     - The integration guide gives the compact pin positions, and the
+       hand-off LEF carries them.
+     - hand-off checks of the compact views (open)
+   * - CR-11
+     - The west end, a known risk of the requirements, is not checked at the
+       narrower band and channels.
+     - medium
+     - The west band is one of the regions of the congestion report, and the
+       capture paths are among sign-off's setup paths.
+     - ``scripts/congestion_regions.tcl`` on the compact global route;
+       sign-off setup (open)
+   * - CR-12
+     - The 14 um tap rule is not derived, and the taps are carried over from
+       release 1.1.
+     - medium
+     - The rule is the floorplan script's (a row segment under 14 um is
+       blocked); every remaining segment gets taps from the flow, which
+       sign-off's placement check holds.
+     - sign-off placement on the compact layout (open)
+   * - CR-13
+     - The section does not place the gaps, and the south clock and scan
+       pins depend on where they fall.
+     - low
+     - The floorplan script reports each gap's x range; the south pins stay
+       at the middle of the south edge, as in release 1.1, where the same
+       row order puts them.
+     - floorplan report of the compact trials
+   * - CR-14
+     - 255.420 / 170.100 is not 3:2, and a die of 255.150 um also meets the
+       bar.
+     - low
+     - The floorplan script sizes the die from its area as an exact 3:2
+       snapped down to whole sites and rows, and the specification takes its
+       figures.
+     - floorplan report of the compact trials
+   * - CR-15
+     - Several figures disagree (19,403 against 19,407 um², the share 0.5
+       columns, rounding).
+     - low
+     - The specification takes its figures from the floorplan report and
+       the area table of the trials, run by run.
+     - runs/compact.rst

@@ -1224,6 +1224,169 @@ estimate set 1.
 Signals route on M2 to M7. M1 carries cell pins and rails, and M8 and M9
 carry power only.
 
+Compact outline
+---------------
+
+Release 2.0 builds release 1.1's function on a smaller 3:2 die, at most
+43,455 um² (5% below the 45,742 um² die above). The arrangement stays as it
+is: two macro rows flush with the north and south core edges, pin channels
+under hard blockages, the logic in the middle band and the pins on the same
+edges. The macros and their channels need the same room in any die, so every
+square micron given up comes out of the rows where cells are placed. The
+outline is therefore set by the placeable density that the logic can take,
+and the routing demand is checked against it.
+
+You get the area of a layout by class with ``scripts/area_classes.py``. On
+release 1.1's layout (run eco1-3, core 43,875 um²) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 17 17
+
+   * - Class
+     - Cells
+     - um²
+     - Core
+   * - Macros
+     - 27
+     - 13,061.7
+     - 29.8%
+   * - Pin channels, macro halos and short row ends
+     - 15
+     - 6,092.3
+     - 13.9%
+   * - Registers (scan flops and reset synchronizers)
+     - 28,362
+     - 10,411.0
+     - 23.7%
+   * - Clock gates and clock tree buffers
+     - 1,444
+     - 536.1
+     - 1.2%
+   * - Logic (inverter 3,486, engine 2,513, correlator 984, peak search 226,
+       other units 386 um²)
+     - 65,085
+     - 7,595.0
+     - 17.3%
+   * - Repair buffers
+     - 6,831
+     - 479.3
+     - 1.1%
+   * - Hold cells
+     - 4,465
+     - 295.4
+     - 0.7%
+   * - Taps
+     - 3,086
+     - 90.0
+     - 0.2%
+   * - Fillers and decaps (white space)
+     - 73,100
+     - 5,314.1
+     - 12.1%
+
+Cells and taps take 19,407 um² of 24,721 um² of free rows, a placeable
+density of 78.5%. Registers, logic and the clock tree are set by the RTL, and
+the hold cells by the skew at the macros and crossings (a hold margin of 0 ps
+instead of 5 ps removed only 34 of 3,868 cells in runs hold-3 and hold-4).
+Only the white space and the channels can give up room.
+
+The channels can, because they carry fewer wires than planned. On release
+1.0's global route (``scripts/congestion_regions.tcl``, run route-15) the
+wires take at most 42.2% of a channel's tracks, at the mouth of the first
+channel of estimate set 0, against the 50% that the channel width above
+plans. The compact floorplan plans 60%, so a channel is ``pins / 38.5`` um
+wide (7.24 um for a fakeram pair, 10.91 um for a register file pair, 5,462.7
+down to 4,541 um² in all). The busiest mouth then carries its 356 wires on
+51% of its tracks, and the channel share stands only if the detailed route
+leaves no fault in a channel or above its mouth (design review, CR-4).
+
+The band is busiest in the inverter region, where the wires take 46% to 51%
+of the free tracks on M3 to M7 and 4 to 5% of the gcells on M4 and M6 are
+full. Routing release 1.0's placement again with tracks held back to mimic
+more demand showed the overflow count growing slowly up to about 8% more
+demand and steeply beyond 10%. Release 1.1's local density over 10 um bins
+reaches 90.3% at the 99th percentile and 95.1% at the densest bin, all of
+which routed. Keeping the densest 1% of bins within that gives a bar on the
+placeable density of 78.5 + (95.1 - 90.3) = 83.3%. A band 6% denser than
+release 1.1's raises its routing demand by 3 to 8% (estimate), within the
+margin, so the density bar binds before global routing does.
+
+Four rules set the outline:
+
+#. The core is at least as wide as the longer macro row.
+#. A row gap narrower than 14 um gets no taps and goes to the channels.
+#. The middle band is the core height less the two 42.0 um macro rows.
+#. The free rows hold the 19,403 um² of cells and taps at 83.3% at most, so
+   they must be at least 23,293 um².
+
+The floorplan script sizes the die from the area that you give it, as a 3:2
+rectangle snapped to the site (0.054 um) and row (0.27 um) grids with the
+2.16 um margin, and reports the free rows. Trial floorplans (not placed) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Figure
+     - Release 1.1
+     - Share 0.5
+     - Share 0.6
+     - Share 0.6, one row lower
+     - Share 0.5, smallest at the bar
+   * - Die (um)
+     - 261.846 x 174.690
+     - 255.420 x 170.100
+     - 255.420 x 170.100
+     - 254.718 x 169.830
+     - 258.768 x 172.530
+   * - Die area (um²)
+     - 45,742
+     - 43,447
+     - 43,447
+     - 43,259
+     - 44,645
+   * - Row gaps, south and north (um)
+     - 17.9, 14.4
+     - none
+     - 25.1, 19.3
+     - 24.4, 18.6
+     - 14.8, none
+   * - Middle band (um)
+     - 86.3
+     - 81.8
+     - 81.8
+     - 81.5
+     - 84.2
+   * - Free rows (um²)
+     - 24,721
+     - 21,906
+     - 23,399
+     - 23,215
+     - 23,291
+   * - Placeable density
+     - 78.5%
+     - 88.5%
+     - 82.9%
+     - 83.6%
+     - 83.3%
+
+The compact die is 255.420 x 170.100 um (43,447 um²) with a core of 251.100 x
+165.780 um and channels at a share of 0.6. It is both the smallest die that
+meets the bar and the largest within the limit, at a utilization of 78.0% and
+a placeable density of 82.9% (estimates from release 1.1's cells). If the
+busiest channel mouth does not route at 0.6, the fallback is the same die at a
+share of 0.55 (84.4%), which needs a placement trial before it is taken.
+
+The west and east pins keep the band between the rows, now about 80 um, so
+their pitch falls from 0.32 to 0.30 um, still more than six M4 tracks. The
+AHB pins keep their place over the north gap, and the south pins keep the
+middle of the south edge. The power grid keeps its straps and pitches. The
+same power on a 5% smaller die draws about 5% more current per square micron,
+and release 1.1 dropped 0.42% of the 2% allowed (run signoff-11). The bumps
+keep their 36 um checkerboard, which ``scripts/bump_sources.py`` lays over
+the compact die's M9 straps.
+
 Clock tree
 ==========
 
