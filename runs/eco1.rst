@@ -290,20 +290,29 @@ Sign-off run                            09:27         47
 ======================================  ============  ============
 
 The ECO script's log in this build reads ``eco: 41 cells added, 33 removed,
-350 nets rerouted``, as in eco1-3. The GDS that this build wrote differs from
-the one that release-2 judged only in the dates that a GDS stream carries in
-its library and cell headers. ``scripts/gds_digest.py --same`` gives both
-the same digest with the 269 dates left out, and its cases show that the
-digest changes when one edge moves:
+350 nets rerouted``, as in eco1-3. Its DEF is byte for byte the one that
+release-2 judged (sha256 ``ba95da7b...`` in both, release-2's from its
+report's list of inputs). Its GDS differs from release-2's only in the dates
+that a GDS stream carries in its library and cell headers. A byte comparison
+of the two files, made while release-2's was still in the build folder, found
+1,614 differing bytes, all in the date fields of the 269 library and cell
+headers (six bytes each). ``make eco1-picture`` then rebuilt release 1.0 and
+the ECO in the project's own build folder, whose sources had new dates after
+the checkout was laid anew, and that rebuild replaced release-2's GDS. The
+digest of ``scripts/gds_digest.py``, which leaves the dates out and changes
+when one edge moves (its cases), is the same for the clean build and the
+rebuild:
 
 =================================  ==================================================================
 GDS                                sha256
 =================================  ==================================================================
 eco1-3, judged by release-2        dbf718f59209910fd2b25149895e064943c8346ed47ead15fbabb25f16703419
 signoff-12, the clean build        c13b79862831cf0fea9d9adfed2420cd2c961cd5dcd713d67dbe03451fc7fa6a
-Both, dates left out               4b50ca08d50cf770b128dc96c3006a2ef65d31351b07ef524c6b8b403992af07
+Rebuild for the picture            e8435ac4779b03cc5073cb34e39ca1673aa90c3b17c785706cf81911eda9c4f8
+The last two, dates left out       4b50ca08d50cf770b128dc96c3006a2ef65d31351b07ef524c6b8b403992af07
 =================================  ==================================================================
 
-The DRC draws of this session (``runs/drc_seeds.rst``) ran on the clean
+The README picture is drawn from the rebuild, whose DEF is eco1-3's byte for
+byte. The DRC draws of this session (``runs/drc_seeds.rst``) ran on the clean
 build's GDS.
 
