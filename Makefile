@@ -203,9 +203,12 @@ check-cases: clock-report
 early: $(RESULTS)/3_place.def
 	signoff run signoff/bpp.toml --early $(RESULTS)/3_place.def
 
-# sign-off checks of the RTL and the testbench, mutants included
-function:
-	signoff run signoff/bpp.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+# sign-off checks of the released RTL and testbench, the ECO's patched copy,
+# with mutants and coverage
+FUNCTION_JOBS ?= $(THREADS)
+function: eco1-src
+	signoff run signoff/bpp_eco1.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) \
+	  --out build/signoff/function
 
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST
 # is given; no prerequisite, since NETLIST names synthesis's own output
@@ -273,9 +276,13 @@ idle-power:
 	    $(IDLE_POWER_OUT)/$$window/signoff/report.json || exit 1; \
 	done
 
-# continuous integration: the README's test command
-ci: function model-test place check-floorplan early final check-final layout-checks check-cases \
-    gating xcheck reset-random idle-gates scan-flush equivalence-final
+# continuous integration, the README's test command: the stages of
+# scripts/ci_stages.sh side by side on CI_CORES cores, the flow on THREADS of
+# them, after the stage runner's own cases
+CI_CORES ?= 15
+ci:
+	sh tests/cases/ci_stages/run_cases.sh $(WORK)/cases/ci_stages
+	CI_CORES=$(CI_CORES) THREADS=$(THREADS) scripts/ci_stages.sh
 
 # sign-off of release 1.0 from a clean build: the project's own checks, then
 # the whole sign-off run (make signoff signs off the ECO, in flow/eco1.mk)

@@ -96,3 +96,5 @@ release-2,signoff,core,12.8,0,7.5,0,0,19317,106187,01fc915 (eco1-3; --release; S
 drc-10,drc,,,,,,,,,01fc915 (eco1-3 GDS; seed 31; stopped unfinished at the end of the session),drc_seeds.rst
 drc-11,drc,,,,,,,,,01fc915 (eco1-3 GDS; seed 34; stopped unfinished at the end of the session),drc_seeds.rst
 signoff-12,signoff,core,12.8,0,7.5,0,0,19317,106187,624a16e (clean checkout; make signoff THREADS=8; SIGNOFF PASS 29 passed; record 21 of 21; GDS content equal to eco1-3),eco1.rst
+ci-time-1,ci,,,,,,,,,624a16e (clean clone; make ci stage by stage at THREADS=8; 2079 s; all 15 stages pass),ci_time.rst
+ci-time-2,ci,,,,,,,,,afcb5e0 with the parallel CI stages uncommitted (clean clone; .ci/run; 1253 s; CI PASS 15 stages; coverage 100% and 100%),ci_time.rst

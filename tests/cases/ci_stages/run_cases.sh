@@ -1,0 +1,68 @@
+#!/bin/sh
+# Run the CI stages on stand-ins that pass or fail
+
+set -u
+out=${1:-build/cases/ci_stages}
+stand_in=tests/cases/ci_stages/stand_in.mk
+post_layout="check-final layout-checks check-cases gating scan-flush equivalence-final"
+status=0
+
+# run the stages with the stand-ins, failing those named, on a 15-core budget
+run() {
+  FAIL="$2" CI_MAKEFILE=$stand_in CI_OUT="$out/$1" CI_CORES=15 THREADS=8 FUNCTION_JOBS=5 \
+    scripts/ci_stages.sh > "$out/$1.log" 2>&1
+}
+
+# the result that stages.txt gives a stage
+result() {
+  awk -v name="$2" '$1 == name { $1 = $2 = $3 = $4 = $5 = ""; sub(/^ +/, ""); print }' "$out/$1/stages.txt"
+}
+
+mkdir -p "$out"
+
+# With no failure, every stage passes and so does CI.
+if run good ""; then
+  passed=$(grep -v "^#" "$out/good/stages.txt" | grep -c " passed$")
+  if [ "$passed" -eq 15 ] && grep -q "^# CI PASS" "$out/good/stages.txt"; then
+    echo "ci stage cases: case good passes with 15 stages passed, as it should"
+  else
+    echo "ci stage cases: FAIL, case good passed with $passed of 15 stages logged as passed"
+    status=1
+  fi
+else
+  echo "ci stage cases: FAIL, case good did not pass, see $out/good.log"
+  status=1
+fi
+
+# A failed simulation stops CI, while the stages beside it still run.
+if run xcheck xcheck; then
+  echo "ci stage cases: FAIL, case xcheck passed"
+  status=1
+elif [ "$(result xcheck xcheck)" = failed ] && [ "$(result xcheck equivalence-final)" = passed ] \
+     && grep -q "^# CI FAIL, 1 of 15 stages did not pass: xcheck$" "$out/xcheck/stages.txt"; then
+  echo "ci stage cases: case xcheck fails and names xcheck alone, as it should"
+else
+  echo "ci stage cases: FAIL, case xcheck failed without naming xcheck alone, see $out/xcheck/stages.txt"
+  status=1
+fi
+
+# A failed flow leaves every check of the layout not run, and none of them passed.
+if run final final; then
+  echo "ci stage cases: FAIL, case final passed"
+  status=1
+else
+  wrong=""
+  for name in $post_layout; do
+    case $(result final "$name") in
+      "not run"*) ;;
+      *) wrong="$wrong $name" ;;
+    esac
+  done
+  if [ "$(result final final)" = failed ] && [ -z "$wrong" ] && grep -q "^# CI FAIL, 7 of 15" "$out/final/stages.txt"; then
+    echo "ci stage cases: case final fails with the 6 layout checks not run, as it should"
+  else
+    echo "ci stage cases: FAIL, case final logged${wrong:- its stages} wrongly, see $out/final/stages.txt"
+    status=1
+  fi
+fi
+exit $status
