@@ -298,3 +298,4 @@ clean-flow:
 # hand-off views of the routed block and their checks
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/compact.mk

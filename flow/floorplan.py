@@ -57,6 +57,9 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--def-out", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--core-width", type=float, help="force the core width in um")
+parser.add_argument("--die-area", type=float, help="size a 3:2 die of at most this area in um2")
+parser.add_argument("--channel-use", type=float, default=CHANNEL_USE,
+                    help=f"share of the channel tracks planned for the macro pins (default {CHANNEL_USE})")
 args = parser.parse_args()
 
 # read the kit and the synthesized netlist
@@ -97,6 +100,14 @@ core_target = (cell_area + macro_area) / UTILIZATION
 die_height = (5 * MARGIN_UM + math.sqrt(MARGIN_UM ** 2 + 6 * core_target)) / 3
 core_height = math.ceil((die_height - 2 * MARGIN_UM) / row_height) * row_height
 core_width = math.ceil((ASPECT * die_height - 2 * MARGIN_UM) / site_width) * site_width
+
+# A die of a given area is sized 3:2 for it, and its core is cut down to
+# whole rows and sites, so that the die stays within that area.
+if args.die_area:
+    die_height = math.sqrt(args.die_area / ASPECT)
+    core_height = math.floor(round((die_height - 2 * MARGIN_UM) / row_height, 6)) * row_height
+    die_height = core_height + 2 * MARGIN_UM
+    core_width = math.floor(round((ASPECT * die_height - 2 * MARGIN_UM) / site_width, 6)) * site_width
 if args.core_width:
     core_width = math.floor(args.core_width / site_width) * site_width
 die_width = core_width + 2 * MARGIN_UM
@@ -141,7 +152,7 @@ def signal_pins(inst):
 
 
 def channel_width(pins):
-    return math.ceil(pins / (tracks_per_um * CHANNEL_USE) / site_width) * site_width
+    return math.ceil(pins / (tracks_per_um * args.channel_use) / site_width) * site_width
 
 
 # Lay out each group as mirrored pairs around a shared pin channel; an odd
@@ -295,6 +306,8 @@ blocked_area = sum(um(b.getBBox().xMax() - b.getBBox().xMin()) * um(b.getBBox().
                    for b in block.getBlockages())
 placeable = core_area - macro_area - blocked_area
 report.append(f"die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
+if args.die_area:
+    report.append(f"die area {die_width * die_height:.0f} um2 of at most {args.die_area:.0f} um2")
 report.append(f"utilization {100 * (cell_area + macro_area) / core_area:.1f}% (cells and macros over the core)")
 report.append(f"placeable area {placeable:.0f} um2, placeable density {100 * cell_area / placeable:.1f}%")
 

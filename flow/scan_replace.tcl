@@ -46,8 +46,14 @@ foreach inst [$block getInsts] {
 # Open the inferred clock gates in test mode
 # Synthesis ties the test enable of the gates that it infers low. Each one
 # takes test_mode instead, as the RTL's own gates do, so that every register
-# shifts in test mode.
+# shifts in test mode. Sources whose own gates take scan_en name that port in
+# SCAN_GATE_ENABLE, and the inferred gates follow them.
 set test_mode [[$block findBTerm test_mode] getNet]
+set enable_port test_mode
+if {[info exists ::env(SCAN_GATE_ENABLE)]} {
+  set enable_port $::env(SCAN_GATE_ENABLE)
+}
+set test_enable [[$block findBTerm $enable_port] getNet]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -59,16 +65,16 @@ set ties {}
 foreach inst $gates {
   set enable [$inst findITerm SE]
   set net [$enable getNet]
-  if {$net eq $test_mode} continue
+  if {$net eq $test_mode || $net eq $test_enable} continue
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
-    utl::error FLW 904 "clock gate [$inst getName] has a test enable that is neither test_mode nor tied low"
+    utl::error FLW 904 "clock gate [$inst getName] has a test enable that is neither $enable_port nor tied low"
   }
   $enable disconnect
-  $enable connect $test_mode
+  $enable connect $test_enable
   if {[llength [$net getITerms]] == 1 && $driver ni $ties} {
     lappend ties $driver
   }
@@ -79,7 +85,7 @@ foreach tie $ties {
   odb::dbInst_destroy $tie
   odb::dbNet_destroy $net
 }
-utl::info FLW 905 "scan: $opened inferred clock gates opened by test_mode"
+utl::info FLW 905 "scan: $opened inferred clock gates opened by $enable_port"
 
 global_connect
 utl::info FLW 903 "scan: $swapped flops swapped for scan flops, $kept flops with asynchronous clear kept"

@@ -123,9 +123,16 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list $inst $x $y]
   set ports($inst) $port
 }
+# A source outside the chains, such as a flop with an asynchronous clear,
+# counts by its own clock port.
 foreach inst [array names ports] {
   foreach source [scan_sources [[$inst findITerm D] getNet] 4] {
-    if {[info exists ports($source)] && $ports($source) ne $ports($inst)} {
+    if {[info exists ports($source)]} {
+      set source_port $ports($source)
+    } else {
+      set source_port [scan_clock_port $source]
+    }
+    if {$source_port ne "" && $source_port ne $ports($inst)} {
       lappend first_stages $inst
       break
     }
