@@ -285,7 +285,8 @@ ci:
 	CI_CORES=$(CI_CORES) THREADS=$(THREADS) scripts/ci_stages.sh
 
 # sign-off of release 1.0 from a clean build: the project's own checks, then
-# the whole sign-off run (make signoff signs off the ECO, in flow/eco1.mk)
+# the whole sign-off run (make signoff signs off the compact layout, in
+# flow/compact.mk, and make signoff-release-1.1 the ECO, in flow/eco1.mk)
 SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 signoff-release-1.0: final check-final layout-checks clock-report clock-slew gating xcheck reset-random idle-gates \

@@ -553,8 +553,10 @@ section only, before any compact layout was placed.
        the 99th percentile of the 10 um bins must stay at or below the
        densest bin that routed in release 1.1 (95.1%), with no global-route
        overflow.
-     - ``scripts/area_classes.py --bin 10`` on the compact trials' placed
-       DEF, and their global route (runs/compact.rst)
+     - ``scripts/area_classes.py`` on compact-3's routed DEF: 99th
+       percentile 95.8%, densest bin 97.9%, so the spread did rise; the
+       layout still routed with no fault and no edge short of tracks
+       (runs/compact.rst)
    * - CR-2
      - The chosen die leaves 85 um² of cell growth before the bar and 8 um²
        before the area limit, and hold cells and repair buffers are rebuilt.
@@ -562,14 +564,15 @@ section only, before any compact layout was placed.
      - The area limit is the specification's and does not yield. If the
        routed layout passes the bar, the global route and timing decide,
        and a miss of the bar is recorded with its figure.
-     - area table of the routed compact layout by class
+     - area table of compact-3: 19,144 um² on 23,354 um² of free rows,
+       82.0% (runs/compact.rst)
    * - CR-3
      - The row gaps grow, so the middle band gets about 8% denser, not 6%,
        and may sit near 85%.
      - high
      - Density is reported by region (band, strips, gaps), and the bar is
        applied to the band.
-     - ``scripts/area_classes.py --region`` on the compact trials
+     - ``scripts/area_classes.py`` on compact-3: middle band 81.8%
    * - CR-4
      - The 60% channel share rests on one global route of release 1.0. The
        stated 77% of free tracks follows from no stated definition (356
@@ -579,21 +582,23 @@ section only, before any compact layout was placed.
      - The 77% figure is withdrawn. The channel share stands only if the
        detailed route of the compact layout leaves no fault in any channel
        or in the strip above its mouth.
-     - router's DRC report of the compact route and sign-off's DRC draws of
-       its GDS (open until the compact layout is routed)
+     - the router's DRC report of compact-3 (no fault) and sign-off's
+       default DRC draw (signoff-15, 94 of 468 windows); the other windows
+       are open
    * - CR-5
      - The fallback (share 0.55) misses the bar (84.5%), leaves the north
        gap at 14.10 um and widens all 15 channels where one fails.
      - high
      - A failing channel is widened alone; the pass criterion is CR-4's.
-     - the compact route (open)
+     - not needed: compact-3 routed at 0.6
    * - CR-6
      - The band's routing supply falls by 7.7% on top of the denser
        placement, and the probe spread the extra demand evenly instead of in
        the inverter region.
      - medium
      - Judged on the compact global route by region against release 1.0's.
-     - ``scripts/congestion_regions.tcl`` on the compact global route
+     - compact-3's global route: 37 edges over the adjusted capacity, none
+       short of tracks; the region report was not run on it (open)
    * - CR-7
      - The clock tree is rebuilt with every macro moved, yet the hold cells
        are carried over as set by skew. The count 3,868 (hold-3, hold-4) and
@@ -603,14 +608,17 @@ section only, before any compact layout was placed.
        placement in hold-3 and hold-4, release 1.1's routed layout in the
        table). The compact layout's insertion delay, crossing skew,
        clock-pin slew and hold cells are measured as on release 1.1.
-     - clock report, clock slew and area table of the compact layout (open)
+     - ``make compact-checks``: core insertion 356.3 ps nominal at SS,
+       skew 28.0 ps, crossing pairs at most 21.1 ps, clock-path slew at most
+       56.4 ps; 4,732 hold cells against 4,465; sign-off hold +7.5 ps at FF
+       (signoff-15)
    * - CR-8
      - The grid keeps its origin while the macros move by up to 13.7 um, and
        the band's current density rises by about 8%, not 5%.
      - medium
      - Sign-off's macro check asks every macro to reach the grid, and its
        IR check runs on the compact layout with the bumps over its straps.
-     - sign-off macros and ir on the compact layout (open)
+     - sign-off macros (pass) and IR drop 0.52% (signoff-15)
    * - CR-9
      - The section does not say where the 36 um bump checkerboard is
        anchored or what becomes of a bump that misses its strap.
@@ -618,7 +626,7 @@ section only, before any compact layout was placed.
      - ``scripts/bump_sources.py`` lays the checkerboard from the layout's
        own straps, as for release 1.1; the compact configuration takes its
        points from the compact DEF.
-     - sign-off ir on the compact layout (open)
+     - sign-off ir, 72 VDD and 68 VSS points (signoff-15)
    * - CR-10
      - The west pins move by 0.3 to 4.3 um against an abutting front end.
      - medium
@@ -631,8 +639,8 @@ section only, before any compact layout was placed.
      - medium
      - The west band is one of the regions of the congestion report, and the
        capture paths are among sign-off's setup paths.
-     - ``scripts/congestion_regions.tcl`` on the compact global route;
-       sign-off setup (open)
+     - sign-off setup +13.1 ps (signoff-15); the region report of the
+       compact global route was not run (open)
    * - CR-12
      - The 14 um tap rule is not derived, and the taps are carried over from
        release 1.1.
@@ -640,7 +648,7 @@ section only, before any compact layout was placed.
      - The rule is the floorplan script's (a row segment under 14 um is
        blocked); every remaining segment gets taps from the flow, which
        sign-off's placement check holds.
-     - sign-off placement on the compact layout (open)
+     - sign-off placement (signoff-15)
    * - CR-13
      - The section does not place the gaps, and the south clock and scan
        pins depend on where they fall.
@@ -648,7 +656,9 @@ section only, before any compact layout was placed.
      - The floorplan script reports each gap's x range; the south pins stay
        at the middle of the south edge, as in release 1.1, where the same
        row order puts them.
-     - floorplan report of the compact trials
+     - floorplan report of compact-3 (gaps of 24.81 and 19.06 um); the
+       clock report and clock-path slew pass with the core clock pin at the
+       middle of the south edge (``make compact-checks``)
    * - CR-14
      - 255.420 / 170.100 is not 3:2, and a die of 255.150 um also meets the
        bar.
@@ -656,7 +666,7 @@ section only, before any compact layout was placed.
      - The floorplan script sizes the die from its area as an exact 3:2
        snapped down to whole sites and rows, and the specification takes its
        figures.
-     - floorplan report of the compact trials
+     - the floorplan check on compact-3: 255.150 x 170.100 um, 1.500:1
    * - CR-15
      - Several figures disagree (19,403 against 19,407 um², the share 0.5
        columns, rounding).

@@ -16,7 +16,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory WORK=$(COMPACT) RTL='$(ECO1_RTL)' SC
 ifneq ($(WORK),$(COMPACT))
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact \
-        compact-options compact-check compact-bumps compact-picture compact-checks compact-equivalence
+        compact-options compact-check compact-bumps compact-picture compact-checks compact-equivalence \
+        compact-units-picture
 
 # synthesis of the patched copy
 compact-synth: $(COMPACT_NETLIST)
@@ -115,5 +116,16 @@ compact-checks: compact eco1-unit tap-reset compact-equivalence
 # equivalence of the compact layout's routed netlist with the patched RTL
 compact-equivalence: compact
 	THREADS=$(EQUIVALENCE_THREADS) $(EQUIVALENCE) $(COMPACT_RESULTS)/6_final.v $(COMPACT)/synth/stages $(ECO1_RTL)
+
+# placement picture of the compact layout coloured by unit
+compact-units-picture: compact
+	python3 scripts/unit_picture.py --def $(COMPACT_RESULTS)/6_final.def --platform $(PLATFORM_DIR) \
+	  --out $(COMPACT)/units_full.png
+	convert $(COMPACT)/units_full.png -colors 16 PNG8:$(COMPACT)/units.png
+
+# sign-off of a clean build: the compact layout, the project's checks on it,
+# then the whole sign-off run, whose figures go to runs/signoff.csv
+signoff: compact-checks
+	signoff run signoff/bpp_compact.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) --out build/signoff/bpp_compact
 
 endif

@@ -11,7 +11,7 @@ ECO1_CELL_LEF = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) 
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 ECO1_LIBERTY  = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib.gz)
 
-.PHONY: gds-digest eco1-picture eco1-src eco1-synth eco1 eco1-unit eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
+.PHONY: signoff-release-1.1 gds-digest eco1-picture eco1-src eco1-synth eco1 eco1-unit eco1-checks eco1-equivalence gate-enables scan-capture tap-reset eco1-idle-power
 
 # patched copy of the RTL and the testbench
 eco1-src: $(ECO1_SRC)/.patched
@@ -142,10 +142,10 @@ tap-reset: $(ECO1_SRC)/.patched
 	tools/tap_reset.sh $(ECO1_SRC) $(WORK)/tap_reset_eco1
 	! tools/tap_reset.sh . $(WORK)/tap_reset_release_1_0
 
-# sign-off of a clean build: release 1.0's database, the ECO, the project's
-# checks on the ECO's layout, then the whole sign-off run of the ECO
-# (SIGNOFF_ARGS=--record renews runs/signoff_eco1.csv)
-signoff: eco1-checks
+# sign-off of release 1.1 from a clean build: release 1.0's database, the
+# ECO, the project's checks on the ECO's layout, then the whole sign-off run
+# of the ECO (SIGNOFF_ARGS=--record renews its rows of runs/signoff.csv)
+signoff-release-1.1: eco1-checks
 	signoff run signoff/bpp_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bpp_eco1
 
 # power of the idle intervals around a burst on the ECO's layout

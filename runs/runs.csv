@@ -98,3 +98,20 @@ drc-11,drc,,,,,,,,,01fc915 (eco1-3 GDS; seed 34; stopped unfinished at the end o
 signoff-12,signoff,core,12.8,0,7.5,0,0,19317,106187,624a16e (clean checkout; make signoff THREADS=8; SIGNOFF PASS 29 passed; record 21 of 21; GDS content equal to eco1-3),eco1.rst
 ci-time-1,ci,,,,,,,,,624a16e (clean clone; make ci stage by stage at THREADS=8; 2079 s; all 15 stages pass),ci_time.rst
 ci-time-2,ci,,,,,,,,,afcb5e0 with the parallel CI stages uncommitted (clean clone; .ci/run; 1253 s; CI PASS 15 stages; coverage 100% and 100%),ci_time.rst
+drc-12,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 31; 98 windows),drc_seeds.rst
+drc-13,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 34; 98 windows),drc_seeds.rst
+compact-1,grt,core,2.3,,5.0,0,,,104523,8945e6b scripts before commit (die 255.258 x 170.100; channel share 0.5; density 86.8% fails the floorplan check),compact.rst
+compact-2,grt,core,7.2,,4.3,0,,,104976,8945e6b scripts before commit (die 255.258 x 170.100; share 0.6; density 81.5%),compact.rst
+compact-3,route,core,,,,0,0,19058,103016,8945e6b (die 255.150 x 170.100 = 43401 um2; share 0.6; routed; make compact THREADS=4),compact.rst
+compact-checks-1,checks,,,,,,,,,8945e6b (compact-3; make compact-checks; all pass),compact.rst
+drc-14,drc,,,,,,,,,624a16e (signoff-12 GDS; seed 58; stopped: disk full),drc_seeds.rst
+drc-15,drc,,,,,,,,,624a16e (signoff-12 GDS; seed 61; stopped: disk full),drc_seeds.rst
+drc-16,drc,,,,,,,,,624a16e (signoff-12 GDS; seed 68; stopped: disk full),drc_seeds.rst
+drc-17,drc,,,,,,,,,624a16e (signoff-12 GDS; seed 80; stopped: disk full),drc_seeds.rst
+signoff-13,signoff,,,,,,,,,8945e6b (compact-3; stopped after 776 s: disk full),compact.rst
+signoff-14,signoff,,,,,,,,,8945e6b (compact-3; stopped by hand to add --record),compact.rst
+drc-18,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 58; 98 windows),drc_seeds.rst
+drc-19,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 61; 98 windows),drc_seeds.rst
+drc-20,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 68; 98 windows),drc_seeds.rst
+drc-21,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 80; 98 windows),drc_seeds.rst
+signoff-15,signoff,core,13.1,0,7.5,0,0,19058,103016,8945e6b (compact-3; --record; SIGNOFF PASS 28 passed; IR 0.52%; 58.3 mW),compact.rst

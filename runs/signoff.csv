@@ -18,6 +18,25 @@ bpp,setup_slack_ns,0.012429
 bpp,synth_cells,92426
 bpp,timed_endpoints,119140
 bpp,wire_length_um,776173
+bpp_compact,bench_bin_lanes,1
+bpp_compact,bench_capacity_cycles,6718
+bpp_compact,bench_preamble_cycles,12800
+bpp_compact,bench_workload_end_ns,78846
+bpp_compact,bench_workload_start_ns,44386
+bpp_compact,cell_area_um2,19058.1
+bpp_compact,core_area_um2,41582.6
+bpp_compact,die_area_um2,43401
+bpp_compact,excepted_endpoints,352
+bpp_compact,exceptions,16
+bpp_compact,hold_slack_ns,0.007505
+bpp_compact,max_delays_ns,0.7407
+bpp_compact,period_ns,0.7407
+bpp_compact,power_mw,58.3423
+bpp_compact,preamble_lane_cycles,6718
+bpp_compact,setup_slack_ns,0.013054
+bpp_compact,synth_cells,90533
+bpp_compact,timed_endpoints,119144
+bpp_compact,wire_length_um,756376
 bpp_eco1,bench_bin_lanes,1
 bpp_eco1,bench_capacity_cycles,6718
 bpp_eco1,bench_preamble_cycles,12800

@@ -1,0 +1,184 @@
+Compact outline (runs compact-1 to compact-3)
+=============================================
+
+Release 2.0 is to carry release 1.1's function, unchanged, on a die at most
+43,455 um² (the compact limits, 5% below release 1.0's 45,742 um²). The
+compact flow builds the ECO's patched copy from synthesis to GDS in a folder
+of its own (``make compact``, ``flow/compact.mk``, results in
+``build/compact``). It shares the flow's scripts and settings, and differs in
+three places:
+
+* ``flow/floorplan.py --die-area`` sizes an exact 3:2 die for the area given,
+  cut down to whole rows and sites, and ``--channel-use`` sets the share of
+  channel tracks planned for the macro pins (0.6 here, 0.5 in releases 1.0
+  and 1.1).
+* ``flow/scan_replace.tcl`` ties the inferred clock gates' test enable to
+  ``scan_en`` (``SCAN_GATE_ENABLE``), as ECO 1 did, because the patched unit
+  gates take ``scan_en``.
+* The bump points of ``signoff/bpp_compact.toml`` come from the compact
+  grid (``make compact-bumps``).
+
+The derivation of the outline is in the specification's section "Compact
+outline", and its review in the design review (CR-1 to CR-15).
+
+Trials
+------
+
+compact-1 and compact-2 ran to global route with 6 threads; compact-3 ran to
+the routed GDS with 4 threads (12 minutes), beside other runs.
+
+=======================================  ===============  ===============  ===============  ===============
+Figure                                   Release 1.0/1.1  compact-1        compact-2        compact-3
+=======================================  ===============  ===============  ===============  ===============
+Die (um)                                 261.846 x        255.258 x        255.258 x        255.150 x
+                                         174.690          170.100          170.100          170.100
+Die area (um²)                           45,742           43,419           43,419           43,401
+Channel share                            0.5              0.5 (widened)    0.6              0.6
+Row gaps, south and north (um)           17.85, 14.36     none             24.92, 19.16     24.81, 19.06
+Free rows (um²)                          24,721           21,891           23,372           23,354
+Placeable density, global route          78.2%            86.8% (fail)     81.5%            81.7%
+Placeable density, routed                78.5%                                              82.0%
+Edges over adjusted capacity, GRT        8                3                13               37
+Edges short of tracks, GRT               0                0                0                0
+Setup after the tree, core (ps)          +13.0            +1.9             +5.8             +9.5
+Hold cells, routed                       4,465                                              4,732
+Router's DRC faults                      0                                                  0
+=======================================  ===============  ===============  ===============  ===============
+
+compact-1 kept the flow's channels (``pins / 32.1`` um). The rows then left
+11.3 and 7.8 um, under the 14 um that a row segment needs for taps, so the
+floorplan script gave the room to the channels and the placeable density
+passed the floorplan check's 85% after the tree::
+
+    check_floorplan: FAIL placeable density 86.8%, 18995 um2 of cells on 21891 um2 of free rows (at most 85%)
+
+The same check failed one scan chain there: chain 16 ended on
+``u_bridge.u_core_up_sync.stage[0]``, a synchronizer's first stage, whose
+source is ``u_resets.reset_block_n``, a flop with asynchronous clear and on
+no chain. The stitching script took only scan flops as sources of the other
+clock. It now takes any flop by its clock port. On release 1.0's and 1.1's
+layouts the rule finds two more first stages (86 against 84), and no chain of
+either ends on one, so their chains are unchanged.
+
+compact-2 planned the channels at a share of 0.6 (``pins / 38.5`` um), which
+keeps both row gaps, and passed the floorplan check at placement, after the
+tree and at global route. The busiest channel mouth (the first pair of
+estimate set 0) carried 307 wires on 67.6% of its free tracks. compact-3 is
+compact-2 with the die made an exact 3:2 (the design review, CR-14) and the
+stitching fix, routed. The router left no fault, and the routed hold repair
+added 1,292 cells in two rounds and ended at +7.97 ps in its own extraction.
+
+Area by class
+-------------
+
+``scripts/area_classes.py`` on the routed DEFs of eco1-3 (release 1.1) and
+compact-3. The core shrinks by 2,292 um², of which the channels give 922 um²,
+the fillers 1,105 um², and most of the rest the logic (240 um², which timing
+repair sized less) and the repair buffers (65 um²). The hold cells grow by
+267 cells (26 um²).
+
+=========================================  ==================  ==================
+Class                                      Release 1.1 (um²)   compact-3 (um²)
+=========================================  ==================  ==================
+Core                                       43,874.7            41,582.6
+Macros                                     13,061.7            13,061.7
+Pin channels                               5,462.7             4,541.0
+Macro halos and other area without rows    629.6               626.2
+Registers                                  10,411.0            10,424.7
+Clock gates                                318.7               318.9
+Clock tree buffers (966 and 880)           217.4               223.4
+Logic, all units                           7,595.0             7,355.3
+Repair buffers (6,831 and 5,665)           479.3               414.4
+Hold cells (4,465 and 4,732)               295.4               321.4
+Taps (3,086 and 2,953)                     90.0                86.1
+Fillers and decaps (white space)           5,314.1             4,209.6
+=========================================  ==================  ==================
+
+The placeable density is 82.0% (19,144 um² of cells and taps on 23,354 um² of
+free rows), under the 83.3% bar of the specification, and 81.8% in the middle
+band alone (the design review, CR-3). Over 10 um bins it is 82.1% at the
+median, 95.8% at the 99th percentile and 97.9% at the densest bin, against
+90.3% and 95.1% in release 1.1. So the spread rose by more than the mean, as
+CR-1 feared, yet the layout routed without a fault.
+
+Sign-off
+--------
+
+Run signoff-15 is ``signoff run signoff/bpp_compact.toml -j 8 --record`` on
+compact-3, from the project folder, in 57 minutes beside four DRC draws. It
+ended in SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt,
+levels, faults and record N/A; the record had no rows of ``bpp_compact`` yet,
+and the run wrote them)::
+
+    PASS  slack        48 of 48 items passed, 949 s
+    PASS  ir           2 of 2 items passed, 2994 s
+    PASS  drc          3 of 3 items passed, 3337 s
+            note: the deck ran on 94 of the die's 468 windows; --seed draws others
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS bpp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Two earlier runs of the same command did not finish: signoff-13 stopped after
+13 minutes when the disk filled with the window cuts of the DRC seed surveys,
+and signoff-14 was stopped by hand a minute in, to add ``--record``.
+
+Worst slack of each mode and corner (``runs/worst_paths_compact.rst``):
+
+======  ======  ========================  ============  ============
+Mode    Corner  Check                     Release 1.1   compact-3
+======  ======  ========================  ============  ============
+func    SS      setup                     +12.8 ps      +13.1 ps
+func    SS      hold                      +10.6 ps      +17.0 ps
+func    TT      hold                      +9.8 ps       +11.5 ps
+func    FF      hold                      +7.5 ps       +7.5 ps
+shift   SS      hold                      +10.6 ps      +17.0 ps
+shift   FF      hold                      +7.5 ps       +7.5 ps
+======  ======  ========================  ============  ============
+
+The worst setup path is again an engine rotator path, and the worst hold path
+at FF a sample store write into a macro. The flow's own layout check read
++0.5 ps of hold at FF on ``u_peak.sum_high_high[1][1]``, with the flow's
+extraction after fill; sign-off's extraction gives +7.5 ps at the worst
+path, so no further repair was made.
+
+===========================================  ==================  ==================
+Figure                                       Release 1.1         compact-3
+===========================================  ==================  ==================
+Die area                                     45,742 um²          43,401 um²
+Utilization after routing                    74.0%               77.5%
+Placed cells                                 106,187             103,016
+SLVT share of cells                          12.8%               15.7%
+Workload power                               58.3 mW             58.3 mW
+Static IR drop, worst rail                   0.42%               0.52%
+Wire length                                  775,680 um          756,376 um
+Core insertion, SS, nominal and late         359.8, 388.4 ps     356.3, 382.1 ps
+Skew within core                             27.9 ps             28.0 ps
+Skew at crossing register pairs              18.2 ps             21.1 ps
+Clock-path slew, worst                       56.3 ps             56.4 ps
+Registers behind a functional gate           99.6%               99.6%
+===========================================  ==================  ==================
+
+Checks on the compact layout
+----------------------------
+
+``make compact-checks`` ran every check that ``make eco1-checks`` runs on
+release 1.1, on compact-3, and all passed (11 minutes): equivalence of the
+routed netlist with the patched RTL (EQUIVALENT); the floorplan check (3:2 at
+1.500:1, 77.5%, 82.0%, 17 chains of 97 to 1,766 flops); the layout checks of
+both modes at both corners; the clock report (no miss) and clock-path slew
+(no pin over 60 ps); the gating share; the gate enables; the four-state run,
+the random-start resets (20 of 20, and 9 of 20 fail on the broken bridge)
+and the idle gates with its broken case; the scan flush of all 17 chains;
+scan capture (28,353 flops, no mismatch) and the stuck-at fault on
+``u_capture``'s gate enable seen in 11 unloaded bits; the unit benches of the
+patched copy and the ``tap_clk`` reset trials (85 of 85).
+
+What is not done
+----------------
+
+* DRC: only sign-off's default draw (94 of the compact die's 468 windows)
+  has run on the compact GDS.
+* The release run (``--release``) on the compact layout, the hand-off views
+  of the compact layout and the integration guide's changes were not run or
+  written.
+* CI still builds release 1.0's layout.
+* The idle-interval power of the compact layout was not measured.
