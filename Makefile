@@ -203,11 +203,11 @@ check-cases: clock-report
 early: $(RESULTS)/3_place.def
 	signoff run signoff/bpp.toml --early $(RESULTS)/3_place.def
 
-# sign-off checks of the released RTL and testbench, the ECO's patched copy,
-# with mutants and coverage
+# sign-off checks of the compact layout's RTL and testbench, the ECO's
+# patched copy, with mutants and coverage
 FUNCTION_JOBS ?= $(THREADS)
 function: eco1-src
-	signoff run signoff/bpp_eco1.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) \
+	signoff run signoff/bpp_compact.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) \
 	  --out build/signoff/function
 
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST
@@ -277,8 +277,8 @@ idle-power:
 	done
 
 # continuous integration, the README's test command: the stages of
-# scripts/ci_stages.sh side by side on CI_CORES cores, the flow on THREADS of
-# them, after the stage runner's own cases
+# scripts/ci_stages.sh side by side on CI_CORES cores, the compact flow on
+# THREADS of them, after the stage runner's own cases
 CI_CORES ?= 15
 ci:
 	sh tests/cases/ci_stages/run_cases.sh $(WORK)/cases/ci_stages

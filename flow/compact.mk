@@ -17,7 +17,9 @@ ifneq ($(WORK),$(COMPACT))
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact \
         compact-options compact-check compact-bumps compact-picture compact-checks compact-equivalence \
-        compact-units-picture
+        compact-units-picture compact-check-final compact-layout-checks compact-clock-report compact-clock-slew \
+        compact-gating compact-xcheck compact-reset-random compact-idle-gates compact-scan-flush compact-check-cases \
+        compact-early
 
 # synthesis of the patched copy
 compact-synth: $(COMPACT_NETLIST)
@@ -80,11 +82,14 @@ compact-picture:
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(COMPACT)/logs/picture.log
 	convert $(COMPACT)/compact_full.png -resize 720x -colors 32 $(COMPACT)/compact.png
 
-# the project's own checks on the compact layout, as on release 1.1's
-COMPACT_LAYOUT_LOGS = $(foreach mode,func shift,$(foreach corner,slow fast,$(COMPACT)/checks/layout_$(mode)_$(corner).log))
-compact-checks: compact eco1-unit tap-reset compact-equivalence
+# floorplan and scan check of the routed design
+compact-check-final: compact
 	python3 scripts/check_floorplan.py --def $(COMPACT_RESULTS)/6_final.def --config flow/config.mk \
 	  --platform $(PLATFORM_DIR)
+
+# routed layout checks: each mode at each corner in a session of its own
+COMPACT_LAYOUT_LOGS = $(foreach mode,func shift,$(foreach corner,slow fast,$(COMPACT)/checks/layout_$(mode)_$(corner).log))
+compact-layout-checks: compact
 	mkdir -p $(COMPACT)/checks
 	for mode in func shift; do for corner in slow fast; do \
 	  echo "layout checks: $$mode mode at the $$corner corner"; \
@@ -93,19 +98,57 @@ compact-checks: compact eco1-unit tap-reset compact-equivalence
 	    $(ROUTER) flow/layout_checks.tcl > $(COMPACT)/checks/layout_$${mode}_$${corner}.log || exit 1; \
 	done; done
 	python3 scripts/check_layout.py --drc $(COMPACT)/reports/asap7/bpp/base/5_4_eco_drc.rpt $(COMPACT_LAYOUT_LOGS)
+
+# clock tree limits and the crossing report
+compact-clock-report: compact
 	python3 scripts/check_clocks.py --def $(COMPACT_RESULTS)/6_final.def --out $(COMPACT)/clockrep/report \
 	  --platform $(PLATFORM_DIR) --router "$(OPENROAD_EXE) -no_init -threads 2 -exit"
+
+# clock network slew at every corner and mode
+compact-clock-slew: compact
 	python3 scripts/check_clock_slew.py --layout $(COMPACT_RESULTS)/6_final.odb --spef $(COMPACT_RESULTS)/6_final.spef \
 	  --out $(COMPACT)/clockslew --platform $(PLATFORM_DIR) --router "$(OPENROAD_EXE) -no_init -threads 1 -exit"
+
+# share of registers behind a functional clock gate, with its cases
+compact-gating: compact
+	sh tests/cases/gating/run_cases.sh $(COMPACT)/cases/gating
 	python3 scripts/check_gating.py --netlist $(COMPACT_RESULTS)/6_final.v --min-share $(GATING_MIN) \
 	  --list $(COMPACT)/gating_ungated.txt
-	python3 scripts/check_gate_enables.py --netlist $(COMPACT_RESULTS)/6_final.v
+
+# simulation checks of the patched copy, each seen failing on its broken case
+compact-xcheck: eco1-src
 	$(ECO1_SOURCES) tools/xcheck.sh $(COMPACT)/xcheck
+compact-reset-random: eco1-src
 	$(ECO1_SOURCES) tools/reset_random.sh $(COMPACT)/reset_random
 	$(ECO1_SOURCES) tools/reset_random.sh --broken tests/cases/reset_random/break_bridge.py $(COMPACT)/reset_random_case
+compact-idle-gates: eco1-src
 	$(ECO1_SOURCES) tools/idle_gates.sh $(COMPACT)/idle_gates
 	$(ECO1_SOURCES) tools/idle_gates.sh --broken tests/cases/idle_gates/open_gate.py $(COMPACT)/idle_gates_case
+
+# scan shift through every chain of the routed netlist
+compact-scan-flush: compact
 	tools/scan_flush.sh $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt $(COMPACT)/scansim
+
+# the checks above seen failing on bad copies of the compact layout
+compact-check-cases: compact-clock-report
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/cases/layout/run_cases.sh $(COMPACT)/cases/layout $(COMPACT_RESULTS)/6_final.odb \
+	  $(COMPACT_RESULTS)/6_final.spef "$(OPENROAD_EXE) -no_init -threads 1 -exit"
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/cases/floorplan/run_cases.sh $(COMPACT_RESULTS)/3_place.def $(COMPACT)/cases/floorplan
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/cases/clock_slew/run_cases.py --layout $(COMPACT_RESULTS)/6_final.odb \
+	  --spef $(COMPACT_RESULTS)/6_final.spef --router "$(OPENROAD_EXE) -no_init -threads 1 -exit" --work $(COMPACT)/cases/clock_slew
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/cases/clock_report/run_cases.py --good $(COMPACT)/clockrep/report \
+	  --layout $(COMPACT_RESULTS)/4_cts.def --placed $(COMPACT_RESULTS)/3_place.def \
+	  --router "$(OPENROAD_EXE) -no_init -threads 2 -exit" --work $(COMPACT)/cases/clock
+
+# constraints and taps of the placed design
+compact-early: compact-place
+	signoff run signoff/bpp_compact.toml --early $(COMPACT_RESULTS)/3_place.def --out build/signoff/compact_early
+
+# the project's own checks on the compact layout, as on release 1.1's
+compact-checks: compact eco1-unit tap-reset compact-equivalence compact-check-final compact-layout-checks \
+    compact-clock-report compact-clock-slew compact-gating compact-xcheck compact-reset-random compact-idle-gates \
+    compact-scan-flush
+	python3 scripts/check_gate_enables.py --netlist $(COMPACT_RESULTS)/6_final.v
 	tools/scan_capture.sh $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt $(COMPACT)/capture
 	tools/scan_capture.sh $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt $(COMPACT)/capture_fault \
 	  --fault $(ECO1_FAULT)

@@ -14,31 +14,34 @@ function_jobs=${FUNCTION_JOBS:-$((cores - flow - 2))}
 makefile=${CI_MAKEFILE:-Makefile}
 out=${CI_OUT:-build/ci}
 
-# Stages in order of priority, each with the cores it holds and the stage
-# it follows. A stage starts once the one before it has passed and its
-# cores are free, so the stages that follow place and final are listed
-# after them and take their cores first.
+# Stages in order of priority, each with the cores it holds, the stage it
+# follows and its make target. A stage starts once the one before it has
+# passed and its cores are free, so the stages that follow the flow are
+# listed after it and take its cores first. Every stage is named after its
+# target.
 plan="
-place              $flow           -      place THREADS=$flow
-final              $flow           place  final THREADS=$flow
-function           $function_jobs  -      function FUNCTION_JOBS=$function_jobs
-check-cases        4               final  check-cases
-equivalence-final  4               final  equivalence-final EQUIVALENCE_THREADS=4
-layout-checks      2               final  layout-checks THREADS=2
-scan-flush         2               final  scan-flush SCAN_THREADS=2
-gating             1               final  gating
-check-final        1               final  check-final
-xcheck             2               -      xcheck THREADS=2
-reset-random       2               -      reset-random THREADS=2
-idle-gates         2               -      idle-gates THREADS=2
-model-test         1               -      model-test OMP_NUM_THREADS=1
-early              2               place  early
-check-floorplan    1               place  check-floorplan
+eco1-src               1               -              eco1-src
+compact-place          $flow           eco1-src       compact-place THREADS=$flow
+compact                $flow           compact-place  compact THREADS=$flow
+function               $function_jobs  eco1-src       function FUNCTION_JOBS=$function_jobs
+compact-check-cases    4               compact        compact-check-cases
+compact-equivalence    4               compact        compact-equivalence EQUIVALENCE_THREADS=4
+compact-layout-checks  2               compact        compact-layout-checks THREADS=2
+compact-clock-slew     2               compact        compact-clock-slew
+compact-scan-flush     2               compact        compact-scan-flush SCAN_THREADS=2
+compact-gating         1               compact        compact-gating
+compact-check-final    1               compact        compact-check-final
+compact-xcheck         2               eco1-src       compact-xcheck THREADS=2
+compact-reset-random   2               eco1-src       compact-reset-random THREADS=2
+compact-idle-gates     2               eco1-src       compact-idle-gates THREADS=2
+model-test             1               -              model-test OMP_NUM_THREADS=1
+compact-early          2               compact-place  compact-early
+compact-check          1               compact-place  compact-check
 "
 
 # Sign-off's --early run takes as many jobs as it has CPUs, so it gets a
 # set of CPUs of its own size instead of a thread count.
-by_affinity=" early "
+by_affinity=" compact-early "
 
 declare -A need after settings state started
 names=()
@@ -62,7 +65,7 @@ begin=$(date +%s)
 read -r load1 load5 load15 _ < /proc/loadavg
 {
   echo "# CI stages from $(date -u +%FT%TZ), $cores cores, load $load1 $load5 $load15"
-  printf "%-18s %5s %6s %6s %7s  %s\n" "# stage" cores start end seconds result
+  printf "%-22s %5s %6s %6s %7s  %s\n" "# stage" cores start end seconds result
 } > "$table"
 
 # the last COUNT CPUs that this script may use
@@ -74,6 +77,11 @@ cpu_list() {
 start_stage() {
   local name=$1
   local command=(make --no-print-directory -f "$makefile" ${settings[$name]})
+  # Tell make that the stage followed is done, so that the stages side by
+  # side never walk the flow's targets and remake the same files at once.
+  if [ "${after[$name]}" != - ]; then
+    command+=(-o "${after[$name]}")
+  fi
   if [[ $by_affinity == *" $name "* ]]; then
     command=(taskset -c "$(cpu_list "${need[$name]}")" "${command[@]}")
   fi
@@ -100,7 +108,7 @@ finish_stage() {
   else
     state[$name]=failed
   fi
-  printf "%-18s %5s %6s %6s %7s  %s\n" "$name" "${need[$name]}" $((from - begin)) $((to - begin)) \
+  printf "%-22s %5s %6s %6s %7s  %s\n" "$name" "${need[$name]}" $((from - begin)) $((to - begin)) \
     $((to - from)) "${state[$name]}" >> "$table"
   echo "ci: $name ${state[$name]} in $((to - from)) s"
   if [ "$code" != 0 ]; then
@@ -129,7 +137,7 @@ while :; do
       case ${state[$previous]} in
         failed | "not run")
           state[$name]="not run"
-          printf "%-18s %5s %6s %6s %7s  %s\n" "$name" "${need[$name]}" - - - "not run, $previous did not pass" >> "$table"
+          printf "%-22s %5s %6s %6s %7s  %s\n" "$name" "${need[$name]}" - - - "not run, $previous did not pass" >> "$table"
           echo "ci: $name not run, since $previous did not pass"
           continue
           ;;
@@ -153,7 +161,7 @@ done
 for name in "${names[@]}"; do
   if [ "${state[$name]}" = waiting ]; then
     state[$name]="not run"
-    printf "%-18s %5s %6s %6s %7s  %s\n" "$name" "${need[$name]}" - - - "not run, never started" >> "$table"
+    printf "%-22s %5s %6s %6s %7s  %s\n" "$name" "${need[$name]}" - - - "not run, never started" >> "$table"
   fi
 done
 

@@ -4,7 +4,8 @@
 set -u
 out=${1:-build/cases/ci_stages}
 stand_in=tests/cases/ci_stages/stand_in.mk
-post_layout="check-final layout-checks check-cases gating scan-flush equivalence-final"
+post_layout="compact-check-final compact-layout-checks compact-check-cases compact-clock-slew compact-gating
+             compact-scan-flush compact-equivalence"
 status=0
 
 # run the stages with the stand-ins, failing those named, on a 15-core budget
@@ -23,10 +24,10 @@ mkdir -p "$out"
 # With no failure, every stage passes and so does CI.
 if run good ""; then
   passed=$(grep -v "^#" "$out/good/stages.txt" | grep -c " passed$")
-  if [ "$passed" -eq 15 ] && grep -q "^# CI PASS" "$out/good/stages.txt"; then
-    echo "ci stage cases: case good passes with 15 stages passed, as it should"
+  if [ "$passed" -eq 17 ] && grep -q "^# CI PASS" "$out/good/stages.txt"; then
+    echo "ci stage cases: case good passes with 17 stages passed, as it should"
   else
-    echo "ci stage cases: FAIL, case good passed with $passed of 15 stages logged as passed"
+    echo "ci stage cases: FAIL, case good passed with $passed of 17 stages logged as passed"
     status=1
   fi
 else
@@ -35,19 +36,19 @@ else
 fi
 
 # A failed simulation stops CI, while the stages beside it still run.
-if run xcheck xcheck; then
+if run xcheck compact-xcheck; then
   echo "ci stage cases: FAIL, case xcheck passed"
   status=1
-elif [ "$(result xcheck xcheck)" = failed ] && [ "$(result xcheck equivalence-final)" = passed ] \
-     && grep -q "^# CI FAIL, 1 of 15 stages did not pass: xcheck$" "$out/xcheck/stages.txt"; then
-  echo "ci stage cases: case xcheck fails and names xcheck alone, as it should"
+elif [ "$(result xcheck compact-xcheck)" = failed ] && [ "$(result xcheck compact-equivalence)" = passed ] \
+     && grep -q "^# CI FAIL, 1 of 17 stages did not pass: compact-xcheck$" "$out/xcheck/stages.txt"; then
+  echo "ci stage cases: case xcheck fails and names compact-xcheck alone, as it should"
 else
-  echo "ci stage cases: FAIL, case xcheck failed without naming xcheck alone, see $out/xcheck/stages.txt"
+  echo "ci stage cases: FAIL, case xcheck failed without naming compact-xcheck alone, see $out/xcheck/stages.txt"
   status=1
 fi
 
 # A failed flow leaves every check of the layout not run, and none of them passed.
-if run final final; then
+if run final compact; then
   echo "ci stage cases: FAIL, case final passed"
   status=1
 else
@@ -58,8 +59,8 @@ else
       *) wrong="$wrong $name" ;;
     esac
   done
-  if [ "$(result final final)" = failed ] && [ -z "$wrong" ] && grep -q "^# CI FAIL, 7 of 15" "$out/final/stages.txt"; then
-    echo "ci stage cases: case final fails with the 6 layout checks not run, as it should"
+  if [ "$(result final compact)" = failed ] && [ -z "$wrong" ] && grep -q "^# CI FAIL, 8 of 17" "$out/final/stages.txt"; then
+    echo "ci stage cases: case final fails with the 7 layout checks not run, as it should"
   else
     echo "ci stage cases: FAIL, case final logged${wrong:- its stages} wrongly, see $out/final/stages.txt"
     status=1

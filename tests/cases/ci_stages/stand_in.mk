@@ -2,8 +2,9 @@
 
 # Each stage waits a moment and passes, except those named in FAIL.
 FAIL ?=
-STAGES = function model-test place check-floorplan early final check-final layout-checks check-cases \
-         gating xcheck reset-random idle-gates scan-flush equivalence-final
+STAGES = eco1-src compact-place compact function compact-check-cases compact-equivalence compact-layout-checks \
+         compact-clock-slew compact-scan-flush compact-gating compact-check-final compact-xcheck \
+         compact-reset-random compact-idle-gates model-test compact-early compact-check
 
 .PHONY: $(STAGES)
 $(STAGES):
