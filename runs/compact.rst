@@ -172,6 +172,9 @@ scan capture (28,353 flops, no mismatch) and the stuck-at fault on
 ``u_capture``'s gate enable seen in 11 unloaded bits; the unit benches of the
 patched copy and the ``tap_clk`` reset trials (85 of 85).
 
+CI builds the compact layout and runs these checks, with the sign-off items
+on ``signoff/bpp_compact.toml``, since run ci-compact-1 (``runs/ci_time.rst``).
+
 What is not done
 ----------------
 
@@ -180,5 +183,4 @@ What is not done
 * The release run (``--release``) on the compact layout, the hand-off views
   of the compact layout and the integration guide's changes were not run or
   written.
-* CI still builds release 1.0's layout.
 * The idle-interval power of the compact layout was not measured.

@@ -115,3 +115,4 @@ drc-19,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 61; 98 windows),drc_seeds.rst
 drc-20,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 68; 98 windows),drc_seeds.rst
 drc-21,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 80; 98 windows),drc_seeds.rst
 signoff-15,signoff,core,13.1,0,7.5,0,0,19058,103016,8945e6b (compact-3; --record; SIGNOFF PASS 28 passed; IR 0.52%; 58.3 mW),compact.rst
+ci-compact-1,ci,,,,,,0,,,9f6fe95 (.ci/run in a clean clone; 17 stages passed; 1006 s; compact layout),ci_time.rst
