@@ -152,28 +152,28 @@ clone (commit 9f6fe95, the same CI targets as 0c97e46) passed all 17 stages
 in 1,006 s, with four DRC draws of the sign-off command beside it from its
 fourth minute (load about 16):
 
-====================  =====  ==============  ==========
-Stage                 Cores  start to end    seconds
-====================  =====  ==============  ==========
-eco1-src              1      0 to 0          0
-model-test            1      0 to 9          9
-compact-xcheck        2      9 to 13         4
-compact-reset-random  2      13 to 49        36
-compact-idle-gates    2      49 to 53        4
-compact-place         8      0 to 174        174
-function              5      0 to 442        442
-compact-check         1      442 to 448      6
-compact               8      174 to 608      434
-compact-gating        1      608 to 626      18
-compact-check-final   1      626 to 647      21
-compact-clock-slew    2      608 to 681      73
-compact-layout-checks 2      608 to 691      83
-compact-scan-flush    2      681 to 710      29
-compact-equivalence   4      608 to 759      151
-compact-check-cases   4      608 to 983      375
-compact-early         2      175 to 992      817
-Total                        0 to 992        1,006 (``.ci/run``)
-====================  =====  ==============  ==========
+======================  =====  ==============  ==========
+Stage                   Cores  start to end    seconds
+======================  =====  ==============  ==========
+eco1-src                1      0 to 0          0
+model-test              1      0 to 9          9
+compact-xcheck          2      9 to 13         4
+compact-reset-random    2      13 to 49        36
+compact-idle-gates      2      49 to 53        4
+compact-place           8      0 to 174        174
+function                5      0 to 442        442
+compact-check           1      442 to 448      6
+compact                 8      174 to 608      434
+compact-gating          1      608 to 626      18
+compact-check-final     1      626 to 647      21
+compact-clock-slew      2      608 to 681      73
+compact-layout-checks   2      608 to 691      83
+compact-scan-flush      2      681 to 710      29
+compact-equivalence     4      608 to 759      151
+compact-check-cases     4      608 to 983      375
+compact-early           2      175 to 992      817
+Total                          0 to 992        1,006 (``.ci/run``)
+======================  =====  ==============  ==========
 
 The critical path is ``compact-place`` and ``compact-early``. The placed and
 routed DEFs of this run are byte for byte those of compact-3.

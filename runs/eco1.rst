@@ -1,5 +1,5 @@
 Functional ECO 1 (runs route-15, eco1-1 to eco1-3, signoff-12)
-============================================================
+================================================================
 
 Functional ECO 1 carries three fixes of the gating review into release 1.0's
 routed layout: the test enable of the unit and inferred clock gates moves
