@@ -178,3 +178,7 @@ Total                          0 to 992        1,006 (``.ci/run``)
 The critical path is ``compact-place`` and ``compact-early``. The placed and
 routed DEFs of this run are byte for byte those of compact-3.
 
+Run ci-verify-1 ran ``make ci THREADS=8 CI_CORES=11`` in a fresh clone of
+659481b, the CI targets as they landed, beside four DRC draws. All 17 stages
+passed in 1,815 s; with 11 cores the sign-off items got one job and took
+1,801 s, which set the total, so the figure is no measure of CI's time.

@@ -150,3 +150,96 @@ cells in 16 windows, of which 13 were reached; windows (7, 10), (10, 10) and
 (20, 8) hold new cells and were not. The surveyed seeds 21 to 38 together
 cover 368 windows, so even all of them would leave 118 unreached; reaching
 every window needs seeds beyond those surveyed.
+
+Draws on release 1.1's clean build (runs drc-12 to drc-25)
+----------------------------------------------------------
+
+These draws ran on the GDS that ``make signoff`` built from a clean checkout
+(run signoff-12), whose content equals eco1-3's, so the draws above count
+with them (``runs/eco1.rst``). The seeds were surveyed as before, now 61
+seeds in all (21 to 68, and 13 more between 71 and 96); a survey of a seed predicted
+exactly the windows of its whole draw wherever both ran. The whole draws
+were chosen in the order that adds the most windows not yet reached::
+
+    signoff run signoff/bpp_eco1.toml --only drc --seed N -j 2 --out build/signoff/drc_eco1_sN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 16 44
+
+   * - Run
+     - Seed
+     - Judged faults
+     - Stock markers
+     - Windows reached, with the runs above
+   * - drc-12
+     - 31
+     - 0
+     - 129,742
+     - 251
+   * - drc-13
+     - 34
+     - 0
+     - 131,810
+     - 278
+   * - drc-18
+     - 58
+     - 0
+     - 131,127
+     - 299
+   * - drc-19
+     - 61
+     - 0
+     - 129,560
+     - 315
+   * - drc-20
+     - 68
+     - 0
+     - 132,342
+     - 327
+   * - drc-21
+     - 80
+     - 0
+     - 131,308
+     - 338
+   * - drc-22
+     - 26
+     - 0
+     - 129,259
+     - 348
+   * - drc-23
+     - 84
+     - 0
+     - 128,454
+     - 356
+   * - drc-24
+     - 30
+     - 0
+     - 128,451
+     - 362
+   * - drc-25
+     - 49
+     - 0
+     - 127,501
+     - 368
+
+The first draws of seeds 58, 61, 68 and 80 (drc-14 to drc-17) stopped
+after about 50 minutes when the disk filled with the window cuts that the
+surveys had left behind; they judged nothing and were run again. Each whole
+draw took about 57 minutes with two jobs, four side by side.
+
+No draw found a judged fault, and every draw's markers lie in rules that
+stock blocks break too (13 to 15 rules a draw), which sign-off does not
+judge. Together with the default draw and drc-8 and drc-9, the draws reached
+368 of the 486 windows (``runs/drc_windows_eco1.txt``, made by
+``scripts/drc_windows.py`` from the draws' own folders, not from the
+surveys). The three windows that hold cells placed by the ECO, (7, 10),
+(10, 10) and (20, 8), are among them.
+
+The other 118 windows were never reached. All but one lie in the rows of
+windows that the macro rows cover (rows 0 to 3 and 13 to 17), over the
+macros, their pin channels and the row gaps; the one in the band is (8, 11).
+The draw seldom picks windows there: 54 of the 118 came up in none of the 61
+surveyed seeds, and each further whole draw that the surveys offer would add
+at most five of them for about an hour of two cores. They are listed as not
+reached, not as checked.

@@ -116,3 +116,8 @@ drc-20,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 68; 98 windows),drc_seeds.rst
 drc-21,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 80; 98 windows),drc_seeds.rst
 signoff-15,signoff,core,13.1,0,7.5,0,0,19058,103016,8945e6b (compact-3; --record; SIGNOFF PASS 28 passed; IR 0.52%; 58.3 mW),compact.rst
 ci-compact-1,ci,,,,,,0,,,9f6fe95 (.ci/run in a clean clone; 17 stages passed; 1006 s; compact layout),ci_time.rst
+drc-22,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 26; 98 windows),drc_seeds.rst
+drc-23,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 84; 98 windows),drc_seeds.rst
+drc-24,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 30; 98 windows),drc_seeds.rst
+drc-25,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 49; 368 of 486 windows with the draws before),drc_seeds.rst
+ci-verify-1,ci,,,,,,,,,659481b (make ci THREADS=8 CI_CORES=11 in a clean clone; 17 stages passed; 1815 s with sign-off items at -j 1),ci_time.rst
