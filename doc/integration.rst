@@ -10,7 +10,9 @@ Bauchite-BPP interface guide, and the function in the Bauchite-BPP
 specification.
 
 Release 1.1 is release 1.0 with functional ECO 1 on its routed layout. The
-ECO changes what you see at three points, given in `Changes in release 1.1`_.
+ECO changes what you see at three points, given in `Changes in release 1.1`_,
+and the compact layout of release 2.0 changes the outline and the pin places,
+given in `Changes in release 2.0 (compact layout)`_.
 The figures below are of release 1.0, the routed layout of run route-14
 (commit 3545c24), taken from its sign-off run signoff-8, its clock report or
 the hand-off views of run handoff-2, as named. The ECO moves no cell of that
@@ -40,6 +42,46 @@ Changes in release 1.1
 
 The tap buffer reads each word once per pass in release 1.1, which changes
 no port.
+
+Changes in release 2.0 (compact layout)
+=======================================
+
+Release 2.0, not yet declared, carries release 1.1's function on a smaller
+die. Its figures here are of the compact layout, run compact-3, signed off in
+run signoff-15. The ports, their protocols, the clocks, the port budgets and
+the scan chains do not change. What changes for you is the macro itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - Outline
+     - 261.846 x 174.690 um (45,742 um²)
+     - 255.150 x 170.100 um (43,401 um²)
+   * - Rows
+     - 631, local y 2.160 to 172.260 um
+     - 614, local y 2.160 to 167.940 um
+   * - West and east pins (M4)
+     - y 45.324 to 129.324 um
+     - y 45.324 to 124.764 um, pitches 0.288 and 0.336 um
+   * - North pins (M5)
+     - x 80.508 to 106.716 um
+     - x 79.932 to 106.140 um
+   * - South pins (M5)
+     - x 55.884 to 206.076 um
+     - x 54.492 to 200.796 um
+
+The die is 630 rows high, an even number, so a copy in MX or R180 has an N
+row lowest, where release 1.0's had an FS row. Take the LEF, the netlist,
+the SPEF and the timing models from ``make handoff`` with the compact
+layout's results (``HANDOFF_RESULTS=build/compact/results/asap7/bpp/base``,
+the clock report and sign-off report of the same layout); your front end's
+sample bus pins must follow the west pins above, since the block abuts it.
+The supply straps keep their width and pitch, and the bump points of the
+compact layout are in ``signoff/bpp_compact.toml``.
 
 Views
 =====

@@ -233,3 +233,27 @@ Open
 The three checks are not part of ``make ci``, since the netlist check alone
 takes about 12 minutes on 3 threads. The LEF has no antenna figures, and the
 models hold no power.
+
+Compact layout (run handoff-4)
+------------------------------
+
+Run handoff-4 built the views of the compact layout (compact-3) and checked
+them, with the clock report of ``make compact-checks`` and the report of
+sign-off run signoff-15, in 683 s on six jobs::
+
+    make handoff handoff-checks HANDOFF=build/handoff_compact \
+      HANDOFF_RESULTS=build/compact/results/asap7/bpp/base \
+      HANDOFF_CLOCKREP=build/compact/clockrep/report \
+      HANDOFF_REFERENCE=build/signoff/bpp_compact/report.json HANDOFF_JOBS=6
+
+These are now the defaults of ``make handoff``. All three checks passed::
+
+    HANDOFF LEF PASS: outline, 652 pins, their shapes and sides equal, obstructions on M1 to M7
+    HANDOFF MODEL PASS: every compared port of the 6 models within bounds
+    HANDOFF NETLIST PASS: 12 figures within 0.5 ps of sign-off, stand-alone constraints within bounds at every port
+
+The stand-alone constraints time the outputs up to 36.3 ps worse than the
+mode's own (func SS), within the 40 ps bound; release 1.1's were up to
+30.2 ps worse. The bad-view cases (``make handoff-cases``) were not run on
+the compact views. The integration guide gives what changes for you (section "Changes in
+release 2.0").

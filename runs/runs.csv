@@ -121,3 +121,4 @@ drc-23,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 84; 98 windows),drc_seeds.rst
 drc-24,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 30; 98 windows),drc_seeds.rst
 drc-25,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 49; 368 of 486 windows with the draws before),drc_seeds.rst
 ci-verify-1,ci,,,,,,,,,659481b (make ci THREADS=8 CI_CORES=11 in a clean clone; 17 stages passed; 1815 s with sign-off items at -j 1),ci_time.rst
+handoff-4,handoff,,,,,,,,,528c5eb (compact-3; LEF model and netlist checks pass; cases not run),handoff.rst
