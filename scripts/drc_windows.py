@@ -3,30 +3,56 @@
 """Place each window that a sign-off DRC run cut from the GDS on the die's
 grid of windows, and count the union over several runs.
 
-    python scripts/drc_windows.py [--die WIDTH HEIGHT] [--list FILE] RUN_FOLDER...
+    python scripts/drc_windows.py [--def FILE | --die WIDTH HEIGHT] [--list FILE] RUN_FOLDER...
 
-The die defaults to the present outline; route-7's was 264.978 x 176.85 um.
+The die comes from a DEF's DIEAREA (--def) or is given in um (--die); it
+defaults to the compact outline of release 2.0, 255.15 x 170.1 um. Release
+1.0's and 1.1's die was 261.846 x 174.69 um, route-7's 264.978 x 176.85 um.
+The grid has one column for each started 10 um of width and one row for each
+started 10 um of height (27 x 18 = 486 windows on release 1.1's die, 26 x 18 =
+468 on the compact one), the counts that sign-off's report gives. Two cuts of
+one run that land in the same window mean a wrong grid, and stop the count.
 
 Run it with a Python that has the klayout module.
 """
 
 import glob
+import math
+import re
 import sys
 
 import klayout.db as db
 
-# die and window grid of the routed block
-DIE_WIDTH = 261.846
-DIE_HEIGHT = 174.69
-COLUMNS = 27
-ROWS = 18
+# die of the compact outline, in um
+DIE = (255.15, 170.1)
+WINDOW = 10.0
 
 # Layers whose extent inside a window cut stays within the window; the cut
 # keeps wires that only cross it whole on the upper layers.
 PROBE_LAYERS = ((35, 0), (45, 0), (55, 0), (65, 0), (30, 0), (20, 0), (19, 0))
 
 
-def window_of(path):
+def grid(die):
+    width, height = die
+    return math.ceil(width / WINDOW - 1e-9), math.ceil(height / WINDOW - 1e-9)
+
+
+def die_of_def(path):
+    with open(path) as handle:
+        units = None
+        for line in handle:
+            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found and units:
+                x0, y0, x1, y1 = (int(value) for value in found.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+    raise ValueError(f"{path}: no UNITS and DIEAREA lines")
+
+
+def window_of(path, die):
+    columns, rows = grid(die)
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cells()[0]
@@ -37,37 +63,52 @@ def window_of(path):
         box = top.dbbox_per_layer(index)
         if not box.empty() and box.width() < 20 and box.height() < 20:
             centre = box.center()
-            return (int(centre.x // (DIE_WIDTH / COLUMNS)), int(centre.y // (DIE_HEIGHT / ROWS)))
+            column = int(centre.x // (die[0] / columns))
+            row = int(centre.y // (die[1] / rows))
+            if 0 <= column < columns and 0 <= row < rows:
+                return column, row
+            return None
     return None
 
 
-def main(folders):
-    global DIE_WIDTH, DIE_HEIGHT
+def main(arguments):
+    die = DIE
     listing = None
-    if folders[:1] == ["--die"]:
-        DIE_WIDTH, DIE_HEIGHT = float(folders[1]), float(folders[2])
-        folders = folders[3:]
-    if folders[:1] == ["--list"]:
-        listing = folders[1]
-        folders = folders[2:]
+    while arguments[:1] in (["--die"], ["--def"], ["--list"]):
+        if arguments[0] == "--die":
+            die = (float(arguments[1]), float(arguments[2]))
+            arguments = arguments[3:]
+        elif arguments[0] == "--def":
+            die = die_of_def(arguments[1])
+            arguments = arguments[2:]
+        else:
+            listing = arguments[1]
+            arguments = arguments[2:]
+    folders = arguments
     if not folders:
         print("drc_windows: give one or more sign-off run folders")
         return 1
+    columns, rows = grid(die)
+    print(f"drc_windows: die {die[0]} x {die[1]} um, {columns} x {rows} = {columns * rows} windows")
     union = set()
     for folder in folders:
         cuts = sorted(glob.glob(folder + "/drc/window*.gds"))
-        windows = {window_of(cut) for cut in cuts}
+        windows = [window_of(cut, die) for cut in cuts]
         if not cuts or None in windows:
-            print(f"drc_windows: {folder}: no window cuts, or a cut that could not be placed")
+            print(f"drc_windows: {folder}: no window cuts, or a cut that could not be placed on the die")
             return 1
-        union |= windows
+        if len(set(windows)) != len(windows):
+            print(f"drc_windows: {folder}: {len(cuts)} cuts fall in {len(set(windows))} windows; "
+                  "the grid does not match the run's die")
+            return 1
+        union |= set(windows)
         print(f"drc_windows: {folder}: {len(cuts)} cuts, {len(windows)} windows")
-    print(f"drc_windows: {len(union)} of {COLUMNS * ROWS} windows reached")
+    print(f"drc_windows: {len(union)} of {columns * rows} windows reached")
     if listing:
         with open(listing, "w") as out:
-            out.write("# window column row (x from 0 to %d, y from 0 to %d), reached or not\n" % (COLUMNS - 1, ROWS - 1))
-            for column in range(COLUMNS):
-                for row in range(ROWS):
+            out.write("# window column row (x from 0 to %d, y from 0 to %d), reached or not\n" % (columns - 1, rows - 1))
+            for column in range(columns):
+                for row in range(rows):
                     out.write(f"{column} {row} {'reached' if (column, row) in union else 'not reached'}\n")
         print(f"drc_windows: window list written to {listing}")
     return 0
