@@ -598,7 +598,10 @@ section only, before any compact layout was placed.
      - medium
      - Judged on the compact global route by region against release 1.0's.
      - compact-3's global route: 37 edges over the adjusted capacity, none
-       short of tracks; the region report was not run on it (open)
+       short of tracks. Region report (run congestion-1, runs/compact.rst):
+       the inverter region's use rose by 3 to 5 points a layer (M3 to M7,
+       45.7-51.3% to 48.9-54.9%) and its overflowing gcells from 6 to 17,
+       against route-15; the router left no fault
    * - CR-7
      - The clock tree is rebuilt with every macro moved, yet the hold cells
        are carried over as set by skew. The count 3,868 (hold-3, hold-4) and
@@ -639,8 +642,9 @@ section only, before any compact layout was placed.
      - medium
      - The west band is one of the regions of the congestion report, and the
        capture paths are among sign-off's setup paths.
-     - sign-off setup +13.1 ps (signoff-15); the region report of the
-       compact global route was not run (open)
+     - sign-off setup +13.1 ps (signoff-15); region report of the compact
+       global route (congestion-1): the west band's use rose by at most 1.3
+       points a layer, with no gcell over, in the band or its channels
    * - CR-12
      - The 14 um tap rule is not derived, and the taps are carried over from
        release 1.1.

@@ -19,7 +19,7 @@ ifneq ($(WORK),$(COMPACT))
         compact-options compact-check compact-bumps compact-picture compact-checks compact-equivalence \
         compact-units-picture compact-check-final compact-layout-checks compact-clock-report compact-clock-slew \
         compact-gating compact-xcheck compact-reset-random compact-idle-gates compact-scan-flush compact-check-cases \
-        compact-early
+        compact-early compact-drc-windows compact-idle-power compact-congestion
 
 # synthesis of the patched copy
 compact-synth: $(COMPACT_NETLIST)
@@ -139,6 +139,39 @@ compact-check-cases: compact-clock-report
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/cases/clock_report/run_cases.py --good $(COMPACT)/clockrep/report \
 	  --layout $(COMPACT_RESULTS)/4_cts.def --placed $(COMPACT_RESULTS)/3_place.def \
 	  --router "$(OPENROAD_EXE) -no_init -threads 2 -exit" --work $(COMPACT)/cases/clock
+
+# DRC windows that sign-off's draws reached on the compact GDS, counted from
+# the draws' folders after the script's own cases (a Python with the klayout
+# module); the list goes to runs/drc_windows_compact.txt
+PYTHON_EXE ?= python3
+COMPACT_DRC_RUNS ?= $(wildcard build/signoff/bpp_compact build/signoff/drc_compact_s*)
+compact-drc-windows:
+	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/drc_windows/run_cases.sh $(COMPACT)/cases/drc_windows
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(COMPACT_RESULTS)/6_final.def --list runs/drc_windows_compact.txt \
+	  $(COMPACT_DRC_RUNS)
+
+# power of the idle intervals around a burst on the compact layout
+COMPACT_IDLE_OUT ?= $(COMPACT)/idle_power
+compact-idle-power:
+	for window in before after; do \
+	  python3 scripts/idle_power.py --window $$window --out $(COMPACT_IDLE_OUT)/$$window \
+	    --config signoff/bpp_compact.toml --design $(ECO1)/design.json \
+	    --results $(COMPACT_RESULTS) --synth $(COMPACT_NETLIST) && \
+	  signoff run $(COMPACT_IDLE_OUT)/$$window/bpp_idle.toml --only power -j 2 \
+	    --out $(COMPACT_IDLE_OUT)/$$window/signoff > $(COMPACT_IDLE_OUT)/$$window.log 2>&1; \
+	  tail -1 $(COMPACT_IDLE_OUT)/$$window.log; \
+	  grep -q "SIGNOFF PARTIAL" $(COMPACT_IDLE_OUT)/$$window.log || exit 1; \
+	  python3 -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print('idle-power: $$window', ', '.join('%s %.2f' % (k, f[k]) for k in ('power_mw','clock_power_mw','macro_power_mw','leakage_power_mw','workload_ns')))" \
+	    $(COMPACT_IDLE_OUT)/$$window/signoff/report.json || exit 1; \
+	done
+
+# routing demand by region and channel of the compact global route; the
+# script stops on a database that holds detailed routes
+compact-congestion:
+	mkdir -p $(COMPACT)/logs
+	ODB_FILE=$(CURDIR)/$(COMPACT_RESULTS)/5_1_grt.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_EXE) -no_init -threads 2 -exit scripts/congestion_regions.tcl > $(COMPACT)/logs/congestion_regions.log
+	sed -n '/^congestion regions: middle band/,$$p' $(COMPACT)/logs/congestion_regions.log
 
 # constraints and taps of the placed design
 compact-early: compact-place

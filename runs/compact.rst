@@ -157,6 +157,61 @@ Clock-path slew, worst                       56.3 ps             56.4 ps
 Registers behind a functional gate           99.6%               99.6%
 ===========================================  ==================  ==================
 
+Routing demand by region
+------------------------
+
+Run congestion-1 is ``make compact-congestion``: ``scripts/congestion_regions.tcl``
+on compact-3's global route (``5_1_grt.odb``), beside release 1.0's global
+route (route-15), on which the specification's derivation was made. Use is
+the route's wires over the tracks left free of blockages; Over counts the
+gcells whose wires pass the adjusted capacity (the router's overflow before
+it is repaired in detailed routing).
+
+=============================  ============================  ============================  ========  =========
+Region                         Use on M3/M4/M5/M6/M7 (%),    Use on M3/M4/M5/M6/M7 (%),    Over,     Over,
+                               route-15                      compact-3                     route-15  compact-3
+                                                                                           M2-M7     M2-M7
+=============================  ============================  ============================  ========  =========
+West bus, band                 29.7/30.3/22.7/27.1/23.9      30.7/31.6/23.6/28.3/24.2      0         0
+West bus, channels and gaps    19.9/3.9/20.6/7.9/21.6        21.6/5.1/25.6/7.2/25.1        0         0
+Estimate reads, band           39.7/44.6/36.9/45.2/42.0      41.6/47.2/39.1/48.5/42.9      7         20
+Estimate reads, channels+gaps  23.8/23.1/26.5/31.7/31.8      28.6/26.9/29.7/33.7/33.6      0         4
+Inverter                       45.7/51.3/41.0/49.9/46.0      49.2/54.8/45.3/54.9/48.9      6         17
+Core                           32.3/33.1/29.5/33.8/33.3      34.5/35.2/31.4/35.2/34.5      7         24
+=============================  ============================  ============================  ========  =========
+
+The inverter region, the busiest, rose by 3 to 5 points on each layer, and
+its overflowing gcells from 6 to 17 (M2 to M4, on the south edge of the band
+at x = 218 to 229 um). The west end (the 256-bit bus into the sample store,
+design review CR-11) rose by at most 1.3 points in the band and 5 points on
+M5 in its channels, with no gcell over.
+The fullest channel mouth carries 300 wires on 66.4% of its free tracks (the
+first pair of estimate set 0, x = 171.9 to 182.8 um), against 63.9% on
+route-15. Detailed routing left no fault in any of these (the router's DRC
+report of compact-3), so the extra demand of the compact outline stayed
+within what global routing's repair and the detailed router absorb.
+
+Idle-interval power
+-------------------
+
+Runs idle-9 and idle-10 are ``make compact-idle-power``: sign-off's power
+check on the compact layout over the bench's idle run, in the intervals of
+1,850 ns before and after its one burst, as ``make eco1-idle-power`` measured
+release 1.1 (idle-7, idle-8).
+
+==========================  ==================  ==================
+Figure                      Release 1.1         compact-3
+==========================  ==================  ==================
+Idle, before the burst      18.35 mW (idle-7)   18.41 mW (idle-9)
+Idle, after the burst       18.35 mW (idle-8)   18.42 mW (idle-10)
+==========================  ==================  ==================
+
+Sign-off's report of idle-9 and idle-10 also gives 17.13 mW for the macros,
+0.73 mW for the clock network and 3.85 mW of leakage (figures that overlap,
+not parts of a sum); the release 1.1 runs' reports of these were not kept.
+The compact layout draws 0.3% more in its idle intervals; the cause was not
+analysed, and the figures are estimates from the typical-only SRAM views.
+
 Checks on the compact layout
 ----------------------------
 

@@ -122,3 +122,6 @@ drc-24,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 30; 98 windows),drc_seeds.rst
 drc-25,drc,,,,,,0,,,624a16e (signoff-12 GDS; seed 49; 368 of 486 windows with the draws before),drc_seeds.rst
 ci-verify-1,ci,,,,,,,,,659481b (make ci THREADS=8 CI_CORES=11 in a clean clone; 17 stages passed; 1815 s with sign-off items at -j 1),ci_time.rst
 handoff-4,handoff,,,,,,,,,528c5eb (compact-3; LEF model and netlist checks pass; cases not run),handoff.rst
+congestion-1,grt,,,,,24,,,,3acc9d8 (compact-3 global route by region; inverter region 6 to 17 gcells over against route-15),compact.rst
+idle-9,power,,,,,,,,,3acc9d8 (compact-3; idle interval before the burst; 18.41 mW),compact.rst
+idle-10,power,,,,,,,,,3acc9d8 (compact-3; idle interval after the burst; 18.42 mW),compact.rst
