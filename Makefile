@@ -264,17 +264,20 @@ picture: $(RESULTS)/6_final.gds
 IDLE_POWER_RESULTS ?= $(RESULTS)
 IDLE_POWER_SYNTH   ?= $(WORK)/synth/bpp.v
 IDLE_POWER_OUT     ?= $(WORK)/idle_power/layout
-idle-power:
-	for window in before after; do \
-	  python3 scripts/idle_power.py --window $$window --out $(IDLE_POWER_OUT)/$$window \
-	    --results $(IDLE_POWER_RESULTS) --synth $(IDLE_POWER_SYNTH) && \
-	  signoff run $(IDLE_POWER_OUT)/$$window/bpp_idle.toml --only power -j 2 \
-	    --out $(IDLE_POWER_OUT)/$$window/signoff > $(IDLE_POWER_OUT)/$$window.log 2>&1; \
-	  tail -1 $(IDLE_POWER_OUT)/$$window.log; \
-	  grep -q "SIGNOFF PARTIAL" $(IDLE_POWER_OUT)/$$window.log || exit 1; \
+# $(call idle_power_runs,OUT,OPTIONS): both windows, OPTIONS for the script
+define idle_power_runs
+for window in before after; do \
+	  python3 scripts/idle_power.py --window $$window --out $(1)/$$window $(2) && \
+	  signoff run $(1)/$$window/bpp_idle.toml --only power -j 2 \
+	    --out $(1)/$$window/signoff > $(1)/$$window.log 2>&1; \
+	  tail -1 $(1)/$$window.log; \
+	  grep -q "SIGNOFF PARTIAL" $(1)/$$window.log || exit 1; \
 	  python3 -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print('idle-power: $$window', ', '.join('%s %.2f' % (k, f[k]) for k in ('power_mw','clock_power_mw','macro_power_mw','leakage_power_mw','workload_ns')))" \
-	    $(IDLE_POWER_OUT)/$$window/signoff/report.json || exit 1; \
+	    $(1)/$$window/signoff/report.json || exit 1; \
 	done
+endef
+idle-power:
+	$(call idle_power_runs,$(IDLE_POWER_OUT),--results $(IDLE_POWER_RESULTS) --synth $(IDLE_POWER_SYNTH))
 
 # continuous integration, the README's test command: the stages of
 # scripts/ci_stages.sh side by side on CI_CORES cores, the compact flow on

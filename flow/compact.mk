@@ -153,17 +153,7 @@ compact-drc-windows:
 # power of the idle intervals around a burst on the compact layout
 COMPACT_IDLE_OUT ?= $(COMPACT)/idle_power
 compact-idle-power:
-	for window in before after; do \
-	  python3 scripts/idle_power.py --window $$window --out $(COMPACT_IDLE_OUT)/$$window \
-	    --config signoff/bpp_compact.toml --design $(ECO1)/design.json \
-	    --results $(COMPACT_RESULTS) --synth $(COMPACT_NETLIST) && \
-	  signoff run $(COMPACT_IDLE_OUT)/$$window/bpp_idle.toml --only power -j 2 \
-	    --out $(COMPACT_IDLE_OUT)/$$window/signoff > $(COMPACT_IDLE_OUT)/$$window.log 2>&1; \
-	  tail -1 $(COMPACT_IDLE_OUT)/$$window.log; \
-	  grep -q "SIGNOFF PARTIAL" $(COMPACT_IDLE_OUT)/$$window.log || exit 1; \
-	  python3 -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print('idle-power: $$window', ', '.join('%s %.2f' % (k, f[k]) for k in ('power_mw','clock_power_mw','macro_power_mw','leakage_power_mw','workload_ns')))" \
-	    $(COMPACT_IDLE_OUT)/$$window/signoff/report.json || exit 1; \
-	done
+	$(call idle_power_runs,$(COMPACT_IDLE_OUT),--config signoff/bpp_compact.toml --design $(ECO1)/design.json --results $(COMPACT_RESULTS) --synth $(COMPACT_NETLIST))
 
 # routing demand by region and channel of the compact global route; the
 # script stops on a database that holds detailed routes

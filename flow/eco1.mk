@@ -151,17 +151,7 @@ signoff-release-1.1: eco1-checks
 # power of the idle intervals around a burst on the ECO's layout
 ECO1_IDLE_OUT ?= $(WORK)/idle_power/eco1
 eco1-idle-power: $(ECO1_RESULTS)/6_final.gds
-	for window in before after; do \
-	  python3 scripts/idle_power.py --window $$window --out $(ECO1_IDLE_OUT)/$$window \
-	    --config signoff/bpp_eco1.toml --design $(ECO1)/design.json \
-	    --results $(ECO1_RESULTS) --synth $(ECO1_NETLIST) && \
-	  signoff run $(ECO1_IDLE_OUT)/$$window/bpp_idle.toml --only power -j 2 \
-	    --out $(ECO1_IDLE_OUT)/$$window/signoff > $(ECO1_IDLE_OUT)/$$window.log 2>&1; \
-	  tail -1 $(ECO1_IDLE_OUT)/$$window.log; \
-	  grep -q "SIGNOFF PARTIAL" $(ECO1_IDLE_OUT)/$$window.log || exit 1; \
-	  python3 -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print('idle-power: $$window', ', '.join('%s %.2f' % (k, f[k]) for k in ('power_mw','clock_power_mw','macro_power_mw','leakage_power_mw','workload_ns')))" \
-	    $(ECO1_IDLE_OUT)/$$window/signoff/report.json || exit 1; \
-	done
+	$(call idle_power_runs,$(ECO1_IDLE_OUT),--config signoff/bpp_eco1.toml --design $(ECO1)/design.json --results $(ECO1_RESULTS) --synth $(ECO1_NETLIST))
 
 # small picture of the ECO's routed layout for the README
 eco1-picture: $(ECO1_RESULTS)/6_final.gds
