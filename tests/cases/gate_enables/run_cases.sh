@@ -7,6 +7,7 @@ out=${1:-build/cases/gate_enables}
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$out"
 status=0
+. tests/cases/judge.sh
 
 # Read only the LVT cells and the one macro that the cases use
 liberty="$lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
@@ -16,15 +17,7 @@ liberty="$lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib/asap7sc7p5t_SIMPLE_LVT
 while read -r name expected line; do
   python3 scripts/check_gate_enables.py --netlist "$cases/$name.v" --liberty $liberty > "$out/$name.log" 2>&1
   code=$?
-  if [ "$code" -ne "$expected" ]; then
-    echo "gate enable cases: FAIL, case $name ended with $code instead of $expected"
-    status=1
-  elif ! grep -qF "$line" "$out/$name.log"; then
-    echo "gate enable cases: FAIL, case $name ended with $code but without '$line'"
-    status=1
-  else
-    echo "gate enable cases: case $name ends with $code on '$line' as it should"
-  fi
+  judge_case "gate enable cases" "$name" "$expected" "$code" "$line" "$out/$name.log" -F
 done <<'LIST'
 good 0 PASS, 3 gates
 async_clear 1 asynchronous preset pin RESETN driven by u_resets.u_core_sync

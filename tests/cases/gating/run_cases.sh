@@ -6,6 +6,7 @@ cases=tests/cases/gating
 out=${1:-build/cases/gating}
 mkdir -p "$out"
 status=0
+. tests/cases/judge.sh
 
 # Each netlist must end with its own exit code and message.
 for case in gated:0:"PASS, 90.0%" ungated:1:"FAIL, 86.7%" undriven:2:"no driver and is no input"; do
@@ -15,14 +16,6 @@ for case in gated:0:"PASS, 90.0%" ungated:1:"FAIL, 86.7%" undriven:2:"no driver 
   line=${rest#*:}
   python3 scripts/check_gating.py --netlist "$cases/$name.v" --min-share 90 > "$out/$name.log" 2>&1
   code=$?
-  if [ "$code" -ne "$expected" ]; then
-    echo "gating cases: FAIL, case $name ended with $code instead of $expected"
-    status=1
-  elif ! grep -q "$line" "$out/$name.log"; then
-    echo "gating cases: FAIL, case $name ended with $code but without '$line'"
-    status=1
-  else
-    echo "gating cases: case $name ends with $code on '$line' as it should"
-  fi
+  judge_case "gating cases" "$name" "$expected" "$code" "$line" "$out/$name.log"
 done
 exit $status

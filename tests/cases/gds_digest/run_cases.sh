@@ -6,6 +6,7 @@ out=${1:-build/cases/gds_digest}
 mkdir -p "$out"
 python3 tests/cases/gds_digest/make_streams.py "$out" || exit 1
 status=0
+. tests/cases/judge.sh
 
 # A later stream of the same shapes keeps its digest; a moved edge or a cut stream does not.
 for case in later:0:"same content" moved:1:"FAIL, 2 different digests" cut:1:"no ENDLIB record"; do
@@ -15,14 +16,6 @@ for case in later:0:"same content" moved:1:"FAIL, 2 different digests" cut:1:"no
   line=${rest#*:}
   python3 scripts/gds_digest.py --same "$out/base.gds" "$out/$name.gds" > "$out/$name.log" 2>&1
   code=$?
-  if [ "$code" -ne "$expected" ]; then
-    echo "gds digest cases: FAIL, case $name ended with $code instead of $expected"
-    status=1
-  elif ! grep -q "$line" "$out/$name.log"; then
-    echo "gds digest cases: FAIL, case $name ended with $code but without '$line'"
-    status=1
-  else
-    echo "gds digest cases: case $name ends with $code on '$line' as it should"
-  fi
+  judge_case "gds digest cases" "$name" "$expected" "$code" "$line" "$out/$name.log"
 done
 exit $status
