@@ -635,7 +635,8 @@ section only, before any compact layout was placed.
      - medium
      - The integration guide gives the compact pin positions, and the
        hand-off LEF carries them.
-     - hand-off checks of the compact views (open)
+     - hand-off checks of the compact views pass and 8 of 8 bad views fail
+       them (handoff-5); pin spans in doc/integration.rst
    * - CR-11
      - The west end, a known risk of the requirements, is not checked at the
        narrower band and channels.

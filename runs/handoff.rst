@@ -254,6 +254,34 @@ These are now the defaults of ``make handoff``. All three checks passed::
 
 The stand-alone constraints time the outputs up to 36.3 ps worse than the
 mode's own (func SS), within the 40 ps bound; release 1.1's were up to
-30.2 ps worse. The bad-view cases (``make handoff-cases``) were not run on
-the compact views. The integration guide gives what changes for you (section "Changes in
-release 2.0").
+30.2 ps worse. The integration guide gives what changes for you (section
+"Changes in release 2.0").
+
+Compact layout, views of release 2.0 (run handoff-5)
+----------------------------------------------------
+
+Run handoff-5 built the views again from the same layout in the project
+folder (the checkout's new file dates made every view again), checked them
+and ran the bad-view cases, with the clock report of ``make compact-checks``
+and the report of signoff-15 (the same figures as signoff-16)::
+
+    make -j 3 handoff handoff-checks HANDOFF=build/handoff_compact HANDOFF_JOBS=3    (648 s)
+    make handoff-cases HANDOFF=build/handoff_compact HANDOFF_JOBS=3                  (680 s)
+
+The three checks passed as in handoff-4 (stand-alone outputs up to 36.26 ps
+worse at func SS, within 40 ps), and the cases ended in ``HANDOFF CASES
+PASS: 8 of 8 bad views failed their check``:
+
+=========================================  ==========  ================================================
+Bad view                                   Check       Result on the compact views
+=========================================  ==========  ================================================
+a pin moved                                LEF         fails: 3 differences
+a pin on another layer                     LEF         fails: 2 differences
+a pin left out                             LEF         fails: 1 difference
+outline one site wider                     LEF         fails: 255 differences
+supplies without their straps              LEF         fails: 3 differences
+an obstruction layer left out              LEF         fails: 1 difference
+an output 25 ps slower, func SS            models      fails: 2 port slacks out of bounds
+every capacitance 1.5 times                netlist     fails: 12 of 12 figures, 5,850 port slacks
+=========================================  ==========  ================================================
+

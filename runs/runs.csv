@@ -125,3 +125,5 @@ handoff-4,handoff,,,,,,,,,528c5eb (compact-3; LEF model and netlist checks pass;
 congestion-1,grt,,,,,24,,,,3acc9d8 (compact-3 global route by region; inverter region 6 to 17 gcells over against route-15),compact.rst
 idle-9,power,,,,,,,,,3acc9d8 (compact-3; idle interval before the burst; 18.41 mW),compact.rst
 idle-10,power,,,,,,,,,3acc9d8 (compact-3; idle interval after the burst; 18.42 mW),compact.rst
+handoff-5,handoff,,,,,,,,,37501ce (compact-3 views rebuilt; LEF model and netlist checks pass; 8 of 8 bad views fail their check),handoff.rst
+signoff-16,signoff,core,13.1,0,7.5,0,0,19058,103016,3acc9d8 (make signoff THREADS=4 SIGNOFF_JOBS=8 in a clean clone with empty HOME; compact-3 rebuilt byte for byte; compact-checks pass; SIGNOFF PASS 27 passed; lock N/A outside the project folder; record unchanged; 101 min),compact.rst
