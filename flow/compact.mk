@@ -141,10 +141,11 @@ compact-check-cases: compact-clock-report
 	  --router "$(OPENROAD_EXE) -no_init -threads 2 -exit" --work $(COMPACT)/cases/clock
 
 # DRC windows that sign-off's draws reached on the compact GDS, counted from
-# the draws' folders after the script's own cases (a Python with the klayout
-# module); the list goes to runs/drc_windows_compact.txt
+# the folders of the finished draws after the script's own cases (a Python
+# with the klayout module); the list goes to runs/drc_windows_compact.txt
 PYTHON_EXE ?= python3
-COMPACT_DRC_RUNS ?= $(wildcard build/signoff/bpp_compact build/signoff/drc_compact_s*)
+COMPACT_DRC_RUNS ?= $(patsubst %/report.json,%,$(wildcard build/signoff/bpp_compact/report.json \
+                      build/signoff/drc_compact_s*/report.json))
 compact-drc-windows:
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/drc_windows/run_cases.sh $(COMPACT)/cases/drc_windows
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(COMPACT_RESULTS)/6_final.def --list runs/drc_windows_compact.txt \

@@ -3,7 +3,7 @@
 """Place each window that a sign-off DRC run cut from the GDS on the die's
 grid of windows, and count the union over several runs.
 
-    python scripts/drc_windows.py [--def FILE | --die WIDTH HEIGHT] [--list FILE] RUN_FOLDER...
+    python scripts/drc_windows.py [--def FILE | --die WIDTH HEIGHT] [--list FILE] [--cuts] RUN_FOLDER...
 
 The die comes from a DEF's DIEAREA (--def) or is given in um (--die); it
 defaults to the compact outline of release 2.0, 255.15 x 170.1 um. Release
@@ -13,11 +13,18 @@ started 10 um of height (27 x 18 = 486 windows on release 1.1's die, 26 x 18 =
 468 on the compact one), the counts that sign-off's report gives. Two cuts of
 one run that land in the same window mean a wrong grid, and stop the count.
 
+A run counts only if its report.json gives the drc check as passed, so a
+draw that was stopped or that failed reaches no window. --cuts counts the
+cuts of a stopped draw instead, to survey which windows a seed would draw;
+those windows are not checked.
+
 Run it with a Python that has the klayout module.
 """
 
 import glob
+import json
 import math
+import os
 import re
 import sys
 
@@ -71,11 +78,24 @@ def window_of(path, die):
     return None
 
 
+def drc_verdict(folder):
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as handle:
+            return json.load(handle)["checks"]["drc"]["status"]
+    except (OSError, ValueError, KeyError, TypeError):
+        return None
+
+
 def main(arguments):
     die = DIE
     listing = None
-    while arguments[:1] in (["--die"], ["--def"], ["--list"]):
-        if arguments[0] == "--die":
+    cuts_only = False
+    while arguments[:1] in (["--die"], ["--def"], ["--list"], ["--cuts"]):
+        if arguments[0] == "--cuts":
+            cuts_only = True
+            arguments = arguments[1:]
+        elif arguments[0] == "--die":
             die = (float(arguments[1]), float(arguments[2]))
             arguments = arguments[3:]
         elif arguments[0] == "--def":
@@ -92,6 +112,9 @@ def main(arguments):
     print(f"drc_windows: die {die[0]} x {die[1]} um, {columns} x {rows} = {columns * rows} windows")
     union = set()
     for folder in folders:
+        if not cuts_only and drc_verdict(folder) != "pass":
+            print(f"drc_windows: {folder}: no passed drc check in its report.json, so the run reached no window")
+            return 1
         cuts = sorted(glob.glob(folder + "/drc/window*.gds"))
         windows = [window_of(cut, die) for cut in cuts]
         if not cuts or None in windows:
@@ -103,7 +126,8 @@ def main(arguments):
             return 1
         union |= set(windows)
         print(f"drc_windows: {folder}: {len(cuts)} cuts, {len(windows)} windows")
-    print(f"drc_windows: {len(union)} of {columns * rows} windows reached")
+    reached = "cut, not judged" if cuts_only else "reached"
+    print(f"drc_windows: {len(union)} of {columns * rows} windows {reached}")
     if listing:
         with open(listing, "w") as out:
             out.write("# window column row (x from 0 to %d, y from 0 to %d), reached or not\n" % (columns - 1, rows - 1))

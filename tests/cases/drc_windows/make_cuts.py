@@ -7,10 +7,15 @@ at a window's centre, as sign-off's cuts keep a window's own shapes:
     same   two cuts that the compact grid puts in one window
     off    a cut beyond the compact die's top edge
     empty  a folder with no cuts
+    stopped  cuts of a draw that has no report (stopped)
+    failed   cuts of a draw whose drc check failed
+
+Every other run's report.json gives the drc check as passed.
 
 Run it with a Python that has the klayout module.
 """
 
+import json
 import os
 import sys
 
@@ -22,7 +27,10 @@ RUNS = {
     "same": [(5.0, 5.0), (8.0, 7.0)],
     "off": [(5.0, 5.0), (100.0, 175.0)],
     "empty": [],
+    "stopped": [(5.0, 5.0)],
+    "failed": [(5.0, 5.0)],
 }
+VERDICTS = {"stopped": None, "failed": "fail"}
 
 
 def write_cut(path, centre):
@@ -41,6 +49,10 @@ def main(out):
         os.makedirs(folder, exist_ok=True)
         for index, centre in enumerate(centres):
             write_cut(os.path.join(folder, f"window{index}.gds"), centre)
+        verdict = VERDICTS.get(name, "pass")
+        if verdict:
+            with open(os.path.join(out, name, "report.json"), "w") as handle:
+                json.dump({"checks": {"drc": {"status": verdict}}}, handle)
     return 0
 
 

@@ -10,10 +10,11 @@ $python tests/cases/drc_windows/make_cuts.py "$out" || exit 1
 status=0
 . tests/cases/judge.sh
 
-# Three windows are counted; two cuts in one window, a cut off the die and a
-# folder without cuts stop the count.
+# Three windows are counted; two cuts in one window, a cut off the die, a
+# folder without cuts, a stopped draw and a failed one stop the count.
 for case in good:0:"3 of 468 windows reached" same:1:"the grid does not match" \
-            off:1:"could not be placed" empty:1:"no window cuts"; do
+            off:1:"could not be placed" empty:1:"no window cuts" \
+            stopped:1:"reached no window" failed:1:"reached no window"; do
   name=${case%%:*}
   rest=${case#*:}
   expected=${rest%%:*}
