@@ -46,9 +46,10 @@ no port.
 Changes in release 2.0 (compact layout)
 =======================================
 
-Release 2.0, not yet declared, carries release 1.1's function on a smaller
-die. Its figures here are of the compact layout, run compact-3, signed off in
-run signoff-15. The ports, their protocols, the clocks, the port budgets and
+Release 2.0 carries release 1.1's function on a smaller die. Its figures
+here are of the compact layout, run compact-3, signed off in runs signoff-15
+and signoff-16 and in the release run release-3; its views are those of run
+handoff-5. The ports, their protocols, the clocks, the port budgets and
 the scan chains do not change. What changes for you is the macro itself:
 
 .. list-table::

@@ -243,3 +243,77 @@ The draw seldom picks windows there: 54 of the 118 came up in none of the 61
 surveyed seeds, and each further whole draw that the surveys offer would add
 at most five of them for about an hour of two cores. They are listed as not
 reached, not as checked.
+
+Draws on the compact layout of release 2.0 (runs drc-26 on)
+-----------------------------------------------------------
+
+The compact die (255.150 x 170.100 um) has 468 windows, 26 columns of 9.813
+um by 18 rows of 9.450 um; a draw judges 94 of them. ``scripts/drc_windows.py``
+now takes the grid from the die (``--def`` or ``--die``), so it counts both
+dies, and stops where two cuts of one run land in one window, which a wrong
+grid does (``tests/cases/drc_windows``). The release 1.1 grid put the 94
+cuts of signoff-15 into 92 windows and was refused. The draws ran on
+compact-3's GDS in the project folder, whose DEF is byte for byte that of
+signoff-16's clean build.
+
+Seeds were surveyed as for release 1.1: ``--only drc --seed N -j 1``,
+stopped once its 94 windows were cut, the cuts placed and deleted
+(seeds 1 to 116 in all; 81 surveys ended). The whole draws were chosen in the order that adds the most
+windows not yet reached, and run two jobs each, beside the sign-off runs::
+
+    signoff run signoff/bpp_compact.toml --only drc --seed N -j 2 --out build/signoff/drc_compact_sN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 16 44
+
+   * - Run
+     - Seed
+     - Judged faults
+     - Stock markers
+     - Windows reached, with the runs above
+   * - signoff-15 (and signoff-16, release-3)
+     - default
+     - 0
+     - 124,842
+     - 94
+   * - drc-26
+     - 35
+     - 0
+     - 126,592
+     - 159
+   * - drc-27
+     - 26
+     - 0
+     - 125,570
+     - 204
+   * - drc-28
+     - 28
+     - 0
+     - 128,968
+     - 239
+   * - drc-29
+     - 7
+     - 0
+     - 127,517
+     - 262
+   * - drc-30
+     - 58
+     - 0
+     - 128,335
+     - 280
+   * - drc-31
+     - 43
+     - 0
+     - 126,480
+     - 296
+   * - drc-32
+     - 4
+     - 0
+     - 124,287
+     - 307
+
+No draw found a judged fault. The windows that the draws reached are listed
+in ``runs/drc_windows_compact.txt`` (``make compact-drc-windows``, from the
+finished draws' own folders). More draws are running; this table is
+extended as they end.

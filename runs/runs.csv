@@ -127,3 +127,4 @@ idle-9,power,,,,,,,,,3acc9d8 (compact-3; idle interval before the burst; 18.41 m
 idle-10,power,,,,,,,,,3acc9d8 (compact-3; idle interval after the burst; 18.42 mW),compact.rst
 handoff-5,handoff,,,,,,,,,37501ce (compact-3 views rebuilt; LEF model and netlist checks pass; 8 of 8 bad views fail their check),handoff.rst
 signoff-16,signoff,core,13.1,0,7.5,0,0,19058,103016,3acc9d8 (make signoff THREADS=4 SIGNOFF_JOBS=8 in a clean clone with empty HOME; compact-3 rebuilt byte for byte; compact-checks pass; SIGNOFF PASS 27 passed; lock N/A outside the project folder; record unchanged; 101 min),compact.rst
+release-3,signoff,core,13.1,0,7.5,0,0,19058,103016,ad3e6a2 (signoff run signoff/bpp_compact.toml --release -j 8 in the project folder; SIGNOFF PASS 29 passed; lock 3 of 3; record 21 of 21; nothing open; 58 min),compact.rst
