@@ -165,7 +165,10 @@ on compact-3's global route (``5_1_grt.odb``), beside release 1.0's global
 route (route-15), on which the specification's derivation was made. Use is
 the route's wires over the tracks left free of blockages; Over counts the
 gcells whose wires pass the adjusted capacity (the router's overflow before
-it is repaired in detailed routing).
+it is repaired in detailed routing). The script stops on a database that
+holds detailed routes, whose wires it would count as blockages: given
+compact-3's routed ``6_final.odb`` it ended with ``congestion regions:
+_000001_ has detailed routes, so give the database from global routing``.
 
 =============================  ============================  ============================  ========  =========
 Region                         Use on M3/M4/M5/M6/M7 (%),    Use on M3/M4/M5/M6/M7 (%),    Over,     Over,
