@@ -244,22 +244,25 @@ surveyed seeds, and each further whole draw that the surveys offer would add
 at most five of them for about an hour of two cores. They are listed as not
 reached, not as checked.
 
-Draws on the compact layout of release 2.0 (runs drc-26 on)
------------------------------------------------------------
+Draws on the compact layout of release 2.0 (runs drc-26 to drc-51)
+-------------------------------------------------------------------
 
 The compact die (255.150 x 170.100 um) has 468 windows, 26 columns of 9.813
 um by 18 rows of 9.450 um; a draw judges 94 of them. ``scripts/drc_windows.py``
 now takes the grid from the die (``--def`` or ``--die``), so it counts both
 dies, and stops where two cuts of one run land in one window, which a wrong
-grid does (``tests/cases/drc_windows``). The release 1.1 grid put the 94
-cuts of signoff-15 into 92 windows and was refused. The draws ran on
-compact-3's GDS in the project folder, whose DEF is byte for byte that of
+grid does: the release 1.1 grid put the 94 cuts of signoff-15 into 92
+windows and was refused. It counts a window only from a draw whose report
+gives the drc check as passed (``tests/cases/drc_windows``). The draws ran
+on compact-3's GDS in the project folder, whose DEF is byte for byte that of
 signoff-16's clean build.
 
 Seeds were surveyed as for release 1.1: ``--only drc --seed N -j 1``,
-stopped once its 94 windows were cut, the cuts placed and deleted
-(seeds 1 to 116 in all; 81 surveys ended). The whole draws were chosen in the order that adds the most
-windows not yet reached, and run two jobs each, beside the sign-off runs::
+stopped once its 94 windows were cut, the cuts placed (``--cuts``) and
+deleted; 94 seeds between 1 and 116 were surveyed. The whole draws were
+chosen in the order that adds the most windows not yet reached, and ran
+beside the sign-off runs, most with two jobs (about 64 minutes each, up to
+seven side by side) and the last three with three or four::
 
     signoff run signoff/bpp_compact.toml --only drc --seed N -j 2 --out build/signoff/drc_compact_sN
 
@@ -312,8 +315,127 @@ windows not yet reached, and run two jobs each, beside the sign-off runs::
      - 0
      - 124,287
      - 307
+   * - drc-33
+     - 49
+     - 0
+     - 126,184
+     - 316
+   * - drc-34
+     - 30
+     - 0
+     - 128,828
+     - 325
+   * - drc-35
+     - 16
+     - 0
+     - 127,431
+     - 331
+   * - drc-36
+     - 87
+     - 0
+     - 125,329
+     - 337
+   * - drc-37
+     - 18
+     - 0
+     - 124,849
+     - 342
+   * - drc-38
+     - 89
+     - 0
+     - 128,814
+     - 349
+   * - drc-39
+     - 1
+     - 0
+     - 130,802
+     - 354
+   * - drc-40
+     - 95
+     - 0
+     - 126,811
+     - 359
+   * - drc-41
+     - 44
+     - 0
+     - 126,662
+     - 363
+   * - drc-42
+     - 88
+     - 0
+     - 127,145
+     - 367
+   * - drc-43
+     - 45
+     - 0
+     - 126,798
+     - 371
+   * - drc-44
+     - 22
+     - 0
+     - 126,314
+     - 374
+   * - drc-45
+     - 85
+     - 0
+     - 127,027
+     - 378
+   * - drc-46
+     - 101
+     - 0
+     - 126,759
+     - 381
+   * - drc-47
+     - 61
+     - 0
+     - 126,851
+     - 384
+   * - drc-48
+     - 100
+     - 0
+     - 129,993
+     - 387
+   * - drc-49
+     - 37
+     - 0
+     - 127,126
+     - 390
+   * - drc-50
+     - 6
+     - 0
+     - 130,300
+     - 393
+   * - drc-51
+     - 41
+     - 0
+     - 129,743
+     - 396
 
-No draw found a judged fault. The windows that the draws reached are listed
-in ``runs/drc_windows_compact.txt`` (``make compact-drc-windows``, from the
-finished draws' own folders). More draws are running; this table is
-extended as they end.
+No draw found a judged fault; every draw's markers lie in the rules that
+stock blocks break too, which sign-off does not judge. The default draw and
+26 seeded draws reached 396 of the 468 windows, listed in
+``runs/drc_windows_compact.txt`` (``make compact-drc-windows``, from the
+finished draws' own folders, not from the surveys).
+
+The other 72 windows were never reached and have not been checked
+on the compact GDS. By row of windows (row 0 at the south edge; the macro
+rows cover rows 0 to 3 and 14 to 17, and rows 4 and 13 hold the band's
+edges):
+
+======  =======  ==============================================
+Row     Windows  Columns never reached
+======  =======  ==============================================
+0       11       1, 2, 3, 5, 7, 11, 13, 18, 21, 23, 25
+1       8        0, 4, 5, 7, 11, 21, 23, 25
+2       6        2, 7, 17, 18, 22, 24
+3       7        0, 1, 2, 4, 5, 6, 7
+4       2        0, 3
+14      9        3, 4, 5, 7, 13, 17, 20, 21, 25
+15      7        1, 2, 4, 11, 20, 24, 25
+16      12       0, 4, 5, 7, 13, 14, 18, 19, 20, 21, 22, 24
+17      10       0, 1, 3, 5, 12, 18, 20, 21, 23, 25
+======  =======  ==============================================
+
+The draw seldom picks a window over the macros: 39 of them came up in
+none of the 94 surveyed seeds, and the last draws added two to four windows
+each for about an hour of two cores.

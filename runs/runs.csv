@@ -128,3 +128,29 @@ idle-10,power,,,,,,,,,3acc9d8 (compact-3; idle interval after the burst; 18.42 m
 handoff-5,handoff,,,,,,,,,37501ce (compact-3 views rebuilt; LEF model and netlist checks pass; 8 of 8 bad views fail their check),handoff.rst
 signoff-16,signoff,core,13.1,0,7.5,0,0,19058,103016,3acc9d8 (make signoff THREADS=4 SIGNOFF_JOBS=8 in a clean clone with empty HOME; compact-3 rebuilt byte for byte; compact-checks pass; SIGNOFF PASS 27 passed; lock N/A outside the project folder; record unchanged; 101 min),compact.rst
 release-3,signoff,core,13.1,0,7.5,0,0,19058,103016,ad3e6a2 (signoff run signoff/bpp_compact.toml --release -j 8 in the project folder; SIGNOFF PASS 29 passed; lock 3 of 3; record 21 of 21; nothing open; 58 min),compact.rst
+drc-26,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 35; 94 windows),drc_seeds.rst
+drc-27,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 26; 94 windows),drc_seeds.rst
+drc-28,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 28; 94 windows),drc_seeds.rst
+drc-29,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 7; 94 windows),drc_seeds.rst
+drc-30,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 58; 94 windows),drc_seeds.rst
+drc-31,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 43; 94 windows),drc_seeds.rst
+drc-32,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 4; 94 windows),drc_seeds.rst
+drc-33,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 49; 94 windows),drc_seeds.rst
+drc-34,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 30; 94 windows),drc_seeds.rst
+drc-35,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 16; 94 windows),drc_seeds.rst
+drc-36,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 87; 94 windows),drc_seeds.rst
+drc-37,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 18; 94 windows),drc_seeds.rst
+drc-38,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 89; 94 windows),drc_seeds.rst
+drc-39,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 1; 94 windows),drc_seeds.rst
+drc-40,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 95; 94 windows),drc_seeds.rst
+drc-41,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 44; 94 windows),drc_seeds.rst
+drc-42,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 88; 94 windows),drc_seeds.rst
+drc-43,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 45; 94 windows),drc_seeds.rst
+drc-44,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 22; 94 windows),drc_seeds.rst
+drc-45,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 85; 94 windows),drc_seeds.rst
+drc-46,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 101; 94 windows),drc_seeds.rst
+drc-47,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 61; 94 windows),drc_seeds.rst
+drc-48,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 100; 94 windows),drc_seeds.rst
+drc-49,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 37; 94 windows),drc_seeds.rst
+drc-50,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 6; 94 windows),drc_seeds.rst
+drc-51,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 41; 94 windows),drc_seeds.rst
