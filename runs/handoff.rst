@@ -285,3 +285,10 @@ an output 25 ps slower, func SS            models      fails: 2 port slacks out 
 every capacitance 1.5 times                netlist     fails: 12 of 12 figures, 5,850 port slacks
 =========================================  ==========  ================================================
 
+
+Each timing model is written in a session that holds one corner's
+libraries and parasitics only (``flow/handoff_load.tcl``, one make target a
+mode and corner), so the fast view carries the fast corner's delays: in
+handoff-5's func views, the clock-to-output of ``hreadyout`` from ``hclk``
+at the smallest table point reads 317.11 ps at SS, 226.50 ps at TT and
+176.57 ps at FF.
