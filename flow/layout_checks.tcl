@@ -6,8 +6,17 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corner $::env(CORNER)
 set flavour [dict get {slow SS fast FF} $corner]
 define_corners $corner
-foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${flavour}_nldm_2*.lib*] {
-  read_liberty $library
+# Read the library versions that the flow and the hand-off read. The
+# platform holds a second version of the RVT SIMPLE library at FF
+# (250407); a glob read it after the flow's and took its delays.
+foreach vt {L R SL} {
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set library [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${flavour}_nldm_${date}.lib*]
+    if {[llength $library] != 1} {
+      error "layout checks: no single library for $family ${vt}VT $flavour"
+    }
+    read_liberty $library
+  }
 }
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

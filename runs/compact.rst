@@ -140,6 +140,34 @@ at FF a sample store write into a macro. The flow's own layout check read
 extraction after fill; sign-off's extraction gives +7.5 ps at the worst
 path, so no further repair was made.
 
+Runs hold-gap-1 to hold-gap-3 looked for the cause of that gap on the same
+routed database, each a timing session of ``flow/layout_checks.tcl`` in func
+mode at FF:
+
+* hold-gap-1, with sign-off's own FF parasitics in place of the flow's:
+  +0.51 ps on the same endpoint, so the extraction is not the cause.
+* hold-gap-2, reading only the library versions that the flow reads: the
+  check's file pattern had also read the platform's second RVT SIMPLE
+  library at FF (dated 250407) after the flow's, and took its delays. The
+  endpoint still reads +0.51 ps. The check now names each library file and
+  stops if one is missing or doubled (seen to stop on a platform folder
+  without libraries); layout-recheck-1 ran the four sessions of ``make
+  compact-layout-checks`` again by hand with it, and every worst slack
+  equals the earlier run's (setup 8.04, 203.89, 48.84 and 201.28 ps, hold
+  16.56, 0.51, 16.56 and 5.50 ps for func SS, func FF, shift SS and shift
+  FF), with the check passing.
+* hold-gap-3, the full path: launch and capture share the clock tree down
+  to the peak detector's unit gate (20.49 ps of reconvergence pessimism
+  removed) and then part through two leaf gates; the data path is one
+  register and a full adder (FAx1) whose B to SN arc reads -5.16 ps. The
+  hold uncertainty is 10 ps.
+
+Sign-off reads +16.3 ps on the same endpoint (``sum_high_high[1][1]``, func
+FF), 15.8 ps more than the flow's timer, while at the sample store's macro
+input that sign-off gives as its worst (+7.5 ps) the flow's timer reads
++9.5 ps. The cause of the difference on the adder path was not found; the
+release judges hold by sign-off's figures.
+
 ===========================================  ==================  ==================
 Figure                                       Release 1.1         compact-3
 ===========================================  ==================  ==================

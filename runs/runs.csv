@@ -154,3 +154,7 @@ drc-48,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 100; 94 windows),drc_seeds.rst
 drc-49,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 37; 94 windows),drc_seeds.rst
 drc-50,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 6; 94 windows),drc_seeds.rst
 drc-51,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 41; 94 windows),drc_seeds.rst
+hold-gap-1,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF with sign-off's FF parasitics),compact.rst
+hold-gap-2,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF with the flow's library versions only),compact.rst
+hold-gap-3,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF path report of the worst hold endpoint),compact.rst
+layout-recheck-1,checks,core,8.04,,0.51,,0,,,ad3e6a2 (compact-3 routed database; the four layout check sessions with named library files),compact.rst
