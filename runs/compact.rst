@@ -155,7 +155,10 @@ mode at FF:
   compact-layout-checks`` again by hand with it, and every worst slack
   equals the earlier run's (setup 8.04, 203.89, 48.84 and 201.28 ps, hold
   16.56, 0.51, 16.56 and 5.50 ps for func SS, func FF, shift SS and shift
-  FF), with the check passing.
+  FF), with the check passing. layout-recheck-2 ran the same four sessions
+on release 1.1's routed database in this checkout: every worst slack
+equals that of its earlier check logs (setup 9.14, 195.64, 27.94 and
+186.71 ps, hold 10.65, 6.61, 10.65 and 7.67 ps).
 * hold-gap-3, the full path: launch and capture share the clock tree down
   to the peak detector's unit gate (20.49 ps of reconvergence pessimism
   removed) and then part through two leaf gates; the data path is one

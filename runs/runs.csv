@@ -158,3 +158,4 @@ hold-gap-1,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF wi
 hold-gap-2,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF with the flow's library versions only),compact.rst
 hold-gap-3,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF path report of the worst hold endpoint),compact.rst
 layout-recheck-1,checks,core,8.04,,0.51,,0,,,ad3e6a2 (compact-3 routed database; the four layout check sessions with named library files),compact.rst
+layout-recheck-2,checks,core,9.14,,6.61,,,,,fecadf2 (release 1.1 routed database eco1-3; the four layout check sessions with named library files),compact.rst
