@@ -288,8 +288,8 @@ judged fault). Its console lines are in ``runs/signoff_report_compact.txt``.
 What is not done
 ----------------
 
-* DRC: sign-off's draws reach a window over the macro rows seldom. The default draw and 26 seeded draws
-  (drc-26 to drc-51) reached 396 of the 468 windows without a judged fault;
-  the other 72 are unchecked (``runs/drc_seeds.rst``).
+* DRC: sign-off's draws reach a window over the macro rows seldom. The default draw and 50 seeded draws
+  (drc-26 to drc-75) reached 445 of the 468 windows without a judged fault;
+  the other 23 are unchecked (``runs/drc_seeds.rst``).
 * The density spread (CR-1) and the flow's hold reading at FF stand as
   described above.

@@ -244,8 +244,8 @@ surveyed seeds, and each further whole draw that the surveys offer would add
 at most five of them for about an hour of two cores. They are listed as not
 reached, not as checked.
 
-Draws on the compact layout of release 2.0 (runs drc-26 to drc-51)
--------------------------------------------------------------------
+Draws on the compact layout of release 2.0 (runs drc-26 to drc-75)
+------------------------------------------------------------------
 
 The compact die (255.150 x 170.100 um) has 468 windows, 26 columns of 9.813
 um by 18 rows of 9.450 um; a draw judges 94 of them. ``scripts/drc_windows.py``
@@ -259,10 +259,14 @@ signoff-16's clean build.
 
 Seeds were surveyed as for release 1.1: ``--only drc --seed N -j 1``,
 stopped once its 94 windows were cut, the cuts placed (``--cuts``) and
-deleted; 94 seeds between 1 and 116 were surveyed. The whole draws were
-chosen in the order that adds the most windows not yet reached, and ran
-beside the sign-off runs, most with two jobs (about 64 minutes each, up to
-seven side by side) and the last three with three or four::
+deleted; 94 seeds between 1 and 116 were surveyed for drc-26 to drc-51,
+and 164 more between 117 and 377 for the later draws. The whole draws were
+chosen in the order that adds the most windows not yet reached, the choice
+made again as the surveys came in. Up to drc-51 they ran beside the
+sign-off runs, most with two jobs (about 64 minutes each, up to seven side
+by side) and the last three with three or four; from drc-52 on, six to
+eight ran side by side with two jobs each, beside up to seven survey
+lanes, about 75 minutes each::
 
     signoff run signoff/bpp_compact.toml --only drc --seed N -j 2 --out build/signoff/drc_compact_sN
 
@@ -410,14 +414,134 @@ seven side by side) and the last three with three or four::
      - 0
      - 129,743
      - 396
+   * - drc-52
+     - 11
+     - 0
+     - 128,346
+     - 398
+   * - drc-53
+     - 5
+     - 0
+     - 127,454
+     - 400
+   * - drc-54
+     - 34
+     - 0
+     - 129,470
+     - 402
+   * - drc-55
+     - 64
+     - 0
+     - 125,770
+     - 404
+   * - drc-56
+     - 127
+     - 0
+     - 127,129
+     - 407
+   * - drc-57
+     - 146
+     - 0
+     - 125,984
+     - 410
+   * - drc-58
+     - 148
+     - 0
+     - 126,228
+     - 413
+   * - drc-59
+     - 157
+     - 0
+     - 125,296
+     - 416
+   * - drc-60
+     - 165
+     - 0
+     - 126,357
+     - 419
+   * - drc-61
+     - 42
+     - 0
+     - 130,866
+     - 421
+   * - drc-62
+     - 177
+     - 0
+     - 125,810
+     - 424
+   * - drc-63
+     - 198
+     - 0
+     - 125,489
+     - 427
+   * - drc-64
+     - 140
+     - 0
+     - 121,883
+     - 429
+   * - drc-65
+     - 151
+     - 0
+     - 126,986
+     - 431
+   * - drc-66
+     - 161
+     - 0
+     - 126,138
+     - 433
+   * - drc-67
+     - 189
+     - 0
+     - 125,661
+     - 435
+   * - drc-68
+     - 236
+     - 0
+     - 127,053
+     - 437
+   * - drc-69
+     - 328
+     - 0
+     - 129,551
+     - 439
+   * - drc-70
+     - 3
+     - 0
+     - 126,802
+     - 440
+   * - drc-71
+     - 15
+     - 0
+     - 128,316
+     - 441
+   * - drc-72
+     - 17
+     - 0
+     - 128,730
+     - 442
+   * - drc-73
+     - 82
+     - 0
+     - 126,631
+     - 443
+   * - drc-74
+     - 102
+     - 0
+     - 128,414
+     - 444
+   * - drc-75
+     - 106
+     - 0
+     - 129,195
+     - 445
 
 No draw found a judged fault; every draw's markers lie in the rules that
 stock blocks break too, which sign-off does not judge. The default draw and
-26 seeded draws reached 396 of the 468 windows, listed in
+50 seeded draws reached 445 of the 468 windows, listed in
 ``runs/drc_windows_compact.txt`` (``make compact-drc-windows``, from the
 finished draws' own folders, not from the surveys).
 
-The other 72 windows were never reached and have not been checked
+The other 23 windows were never reached and have not been checked
 on the compact GDS. By row of windows (row 0 at the south edge; the macro
 rows cover rows 0 to 3 and 14 to 17, and rows 4 and 13 hold the band's
 edges):
@@ -425,17 +549,20 @@ edges):
 ======  =======  ==============================================
 Row     Windows  Columns never reached
 ======  =======  ==============================================
-0       11       1, 2, 3, 5, 7, 11, 13, 18, 21, 23, 25
-1       8        0, 4, 5, 7, 11, 21, 23, 25
-2       6        2, 7, 17, 18, 22, 24
-3       7        0, 1, 2, 4, 5, 6, 7
-4       2        0, 3
-14      9        3, 4, 5, 7, 13, 17, 20, 21, 25
-15      7        1, 2, 4, 11, 20, 24, 25
-16      12       0, 4, 5, 7, 13, 14, 18, 19, 20, 21, 22, 24
-17      10       0, 1, 3, 5, 12, 18, 20, 21, 23, 25
+0       4        3, 11, 23, 25
+1       5        0, 5, 7, 11, 23
+2       1        7
+3       3        1, 5, 6
+14      2        3, 21
+15      2        20, 25
+16      3        0, 5, 21
+17      3        0, 1, 25
 ======  =======  ==============================================
 
-The draw seldom picks a window over the macros: 39 of them came up in
-none of the 94 surveyed seeds, and the last draws added two to four windows
-each for about an hour of two cores.
+The draw seldom picks a window over the macros: in the 258 surveyed seeds
+a window of the macro rows came up in 1.9% of them at the median, against
+31% in the logic band. Five of the 23 windows left came up in none of the
+258 seeds, and the last draws added one to three windows each for about 75
+minutes of two cores. Each of the other 18 was cut by one surveyed seed or
+more, so 18 more whole draws, chosen from the surveys, would reach them;
+the five need more seeds surveyed first.

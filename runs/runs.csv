@@ -159,3 +159,27 @@ hold-gap-2,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF wi
 hold-gap-3,timing,core,,,0.51,,,,,ad3e6a2 (compact-3 routed database; func FF path report of the worst hold endpoint),compact.rst
 layout-recheck-1,checks,core,8.04,,0.51,,0,,,ad3e6a2 (compact-3 routed database; the four layout check sessions with named library files),compact.rst
 layout-recheck-2,checks,core,9.14,,6.61,,,,,fecadf2 (release 1.1 routed database eco1-3; the four layout check sessions with named library files),compact.rst
+drc-52,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 11; 94 windows),drc_seeds.rst
+drc-53,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 5; 94 windows),drc_seeds.rst
+drc-54,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 34; 94 windows),drc_seeds.rst
+drc-55,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 64; 94 windows),drc_seeds.rst
+drc-56,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 127; 94 windows),drc_seeds.rst
+drc-57,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 146; 94 windows),drc_seeds.rst
+drc-58,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 148; 94 windows),drc_seeds.rst
+drc-59,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 157; 94 windows),drc_seeds.rst
+drc-60,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 165; 94 windows),drc_seeds.rst
+drc-61,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 42; 94 windows),drc_seeds.rst
+drc-62,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 177; 94 windows),drc_seeds.rst
+drc-63,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 198; 94 windows),drc_seeds.rst
+drc-64,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 140; 94 windows),drc_seeds.rst
+drc-65,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 151; 94 windows),drc_seeds.rst
+drc-66,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 161; 94 windows),drc_seeds.rst
+drc-67,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 189; 94 windows),drc_seeds.rst
+drc-68,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 236; 94 windows),drc_seeds.rst
+drc-69,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 328; 94 windows),drc_seeds.rst
+drc-70,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 3; 94 windows),drc_seeds.rst
+drc-71,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 15; 94 windows),drc_seeds.rst
+drc-72,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 17; 94 windows),drc_seeds.rst
+drc-73,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 82; 94 windows),drc_seeds.rst
+drc-74,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 102; 94 windows),drc_seeds.rst
+drc-75,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 106; 94 windows),drc_seeds.rst
