@@ -33,7 +33,7 @@ define write_def
 	  $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(WORK)/logs/$(1)_def.log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths reset-random idle-gates idle-power unit xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff signoff-release-1.0
+.PHONY: all synth floorplan pdn scan place cts grt route final layout-checks scan-flush check-floorplan check-final check-cases clock-report clock-slew gating units-picture worst-paths reset-random idle-gates idle-power unit xcheck equivalence equivalence-final equivalence-case early clean-flow function model-test picture ci signoff-release-1.0
 all: place
 
 # synthesis
@@ -203,11 +203,11 @@ check-cases: clock-report
 early: $(RESULTS)/3_place.def
 	signoff run signoff/bpp.toml --early $(RESULTS)/3_place.def
 
-# sign-off checks of the compact layout's RTL and testbench, the ECO's
-# patched copy, with mutants and coverage
+# sign-off checks of release 2.1's RTL and testbench, the patched copy of
+# ECO 2, with mutants and coverage
 FUNCTION_JOBS ?= $(THREADS)
-function: eco1-src
-	signoff run signoff/bpp_compact.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) \
+function: eco2-src
+	signoff run signoff/bpp_eco2.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) \
 	  --out build/signoff/function
 
 # equivalence of a netlist with the RTL, the synthesized one unless NETLIST
@@ -303,3 +303,4 @@ clean-flow:
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/compact.mk
+include flow/eco2.mk

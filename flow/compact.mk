@@ -19,7 +19,7 @@ ifneq ($(WORK),$(COMPACT))
         compact-options compact-check compact-bumps compact-picture compact-checks compact-equivalence \
         compact-units-picture compact-check-final compact-layout-checks compact-clock-report compact-clock-slew \
         compact-gating compact-xcheck compact-reset-random compact-idle-gates compact-scan-flush compact-check-cases \
-        compact-early compact-drc-windows compact-idle-power compact-congestion
+        compact-early compact-drc-windows compact-idle-power compact-congestion signoff-release-2.0
 
 # synthesis of the patched copy
 compact-synth: $(COMPACT_NETLIST)
@@ -192,7 +192,7 @@ compact-units-picture: compact
 
 # sign-off of a clean build: the compact layout, the project's checks on it,
 # then the whole sign-off run, whose figures go to runs/signoff.csv
-signoff: compact-checks
+signoff-release-2.0: compact-checks
 	signoff run signoff/bpp_compact.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) --out build/signoff/bpp_compact
 
 endif

@@ -47,14 +47,14 @@ $(ECO1)/edits.tcl: $(NETLIST) $(ECO1_NETLIST) scripts/eco_cones.py
 # edits on the routed database: test enables, new cones, new register in
 # chain 0 (the shortest), placement of the new cells alone, routing of the
 # touched nets
-$(ECO1_RESULTS)/6_0_eco.odb: $(RESULTS)/6_final.gds $(ECO1)/edits.tcl flow/eco1.tcl
+$(ECO1_RESULTS)/6_0_eco.odb: $(RESULTS)/6_final.gds $(ECO1)/edits.tcl flow/eco_edits.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	START_ODB_FILE=$(CURDIR)/$(RESULTS)/6_final.odb START_SCAN_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.txt \
 	  ECO_SCAN_CHAIN=0 ECO_SCAN_CHAINS=$(CURDIR)/$(ECO1_RESULTS)/scan_chains.txt \
 	  EDITS_FILE=$(CURDIR)/$(ECO1)/edits.tcl ECO_CHANGES=$(CURDIR)/$(ECO1_RESULTS)/eco_changes.txt \
 	  ECO_ODB_FILE=$(CURDIR)/$@ REPORTS_DIR=$(CURDIR)/$(ECO1_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLOW_SDC_FILE=$(CURDIR)/$(SDC) DONT_USE_CELLS='$(DONT_USE)' \
-	  $(ROUTER) flow/eco1.tcl > $(ECO1_LOGS)/6_0_eco.log
+	  $(ROUTER) flow/eco_edits.tcl > $(ECO1_LOGS)/6_0_eco.log
 	grep -E "^eco:" $(ECO1_LOGS)/6_0_eco.log | grep -v "eco: removed" | tail -12
 
 # hold repair on the routed wires, as in the frozen flow

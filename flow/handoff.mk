@@ -2,17 +2,20 @@
 
 # Results folder of the flow, which the views are built from, the clock
 # report of the same layout and the sign-off report that the netlist check
-# compares with. They name the compact layout of release 2.0 (make signoff
-# builds it); release 1.1 is handed over with
+# compares with. They name ECO 2's layout of release 2.1 (make signoff
+# builds it); release 2.0 is handed over with
+# HANDOFF_RESULTS=build/compact/results/asap7/bpp/base,
+# HANDOFF_CLOCKREP=build/compact/clockrep/report and
+# HANDOFF_REFERENCE=build/signoff/bpp_compact/report.json, release 1.1 with
 # HANDOFF_RESULTS=$(WORK)/results/asap7/bpp/eco1,
 # HANDOFF_CLOCKREP=$(WORK)/clockrep_eco1/report and
 # HANDOFF_REFERENCE=build/signoff/bpp_eco1/report.json, and release 1.0 with
 # HANDOFF_RESULTS=$(RESULTS), HANDOFF_CLOCKREP=$(WORK)/clockrep/report and
 # HANDOFF_REFERENCE=runs/signoff.csv.
 HANDOFF           ?= build/handoff
-HANDOFF_RESULTS   ?= build/compact/results/asap7/bpp/base
-HANDOFF_CLOCKREP  ?= build/compact/clockrep/report
-HANDOFF_REFERENCE ?= build/signoff/bpp_compact/report.json
+HANDOFF_RESULTS   ?= build/compact/results/asap7/bpp/eco2
+HANDOFF_CLOCKREP  ?= build/eco2/clockrep/report
+HANDOFF_REFERENCE ?= build/signoff/bpp_eco2/report.json
 HANDOFF_JOBS      ?= 3
 
 # Every timing session runs on one thread, so HANDOFF_JOBS sessions run at

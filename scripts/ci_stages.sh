@@ -21,19 +21,21 @@ out=${CI_OUT:-build/ci}
 # target.
 plan="
 eco1-src               1               -              eco1-src
+eco2-src               1               eco1-src       eco2-src
 compact-place          $flow           eco1-src       compact-place THREADS=$flow
 compact                $flow           compact-place  compact THREADS=$flow
-function               $function_jobs  eco1-src       function FUNCTION_JOBS=$function_jobs
+eco2                   $flow           compact        eco2 THREADS=$flow
+function               $function_jobs  eco2-src       function FUNCTION_JOBS=$function_jobs
 compact-check-cases    4               compact        compact-check-cases
-compact-equivalence    4               compact        compact-equivalence EQUIVALENCE_THREADS=4
-compact-layout-checks  2               compact        compact-layout-checks THREADS=2
-compact-clock-slew     2               compact        compact-clock-slew
-compact-scan-flush     2               compact        compact-scan-flush SCAN_THREADS=2
-compact-gating         1               compact        compact-gating
-compact-check-final    1               compact        compact-check-final
-compact-xcheck         2               eco1-src       compact-xcheck THREADS=2
-compact-reset-random   2               eco1-src       compact-reset-random THREADS=2
-compact-idle-gates     2               eco1-src       compact-idle-gates THREADS=2
+eco2-equivalence       4               eco2           eco2-equivalence EQUIVALENCE_THREADS=4
+eco2-layout-checks     2               eco2           eco2-layout-checks THREADS=2
+eco2-clock-slew        2               eco2           eco2-clock-slew
+eco2-scan-flush        2               eco2           eco2-scan-flush SCAN_THREADS=2
+eco2-gating            1               eco2           eco2-gating
+eco2-check-final       1               eco2           eco2-check-final
+eco2-xcheck            2               eco2-src       eco2-xcheck THREADS=2
+eco2-reset-random      2               eco2-src       eco2-reset-random THREADS=2
+eco2-idle-gates        2               eco2-src       eco2-idle-gates THREADS=2
 model-test             1               -              model-test OMP_NUM_THREADS=1
 compact-early          2               compact-place  compact-early
 compact-check          1               compact-place  compact-check

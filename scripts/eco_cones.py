@@ -250,10 +250,10 @@ class Cones:
                     stack.append((child, False))
         return self.memo[net]
 
-    def cells_of(self, net):
-        """Combinational cells of the cone behind a net"""
+    def drivers(self, net):
+        """Drivers of the nets of the cone behind a net, each once, down to
+        ports, registers and macros"""
         netlist = self.netlist
-        found = []
         seen = set()
         stack = [net]
         while stack:
@@ -261,13 +261,23 @@ class Cones:
             if top in seen or top not in netlist.driver:
                 continue
             seen.add(top)
-            cell, pin = netlist.driver[top]
-            if cell == "" or netlist.sequential(cell):
+            cell, _ = netlist.driver[top]
+            if cell == "":
                 continue
-            if not netlist.cells[cell].startswith("BUF"):
-                found.append(cell)
-            stack.extend(n for _, n in self.inputs(top))
-        return found
+            yield cell
+            if not netlist.sequential(cell):
+                stack.extend(n for _, n in self.inputs(top))
+
+    def cells_of(self, net):
+        """Combinational cells of the cone behind a net"""
+        netlist = self.netlist
+        return [cell for cell in self.drivers(net)
+                if not netlist.sequential(cell) and not netlist.cells[cell].startswith("BUF")]
+
+    def registers_of(self, net):
+        """Registers and macros whose outputs the cone behind a net reads"""
+        netlist = self.netlist
+        return {netlist.key(cell) for cell in self.drivers(net) if netlist.sequential(cell)}
 
 
 def clock_source(netlist, name):
@@ -307,6 +317,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco1", help="start of the names of copied cells and new nets")
     parser.add_argument("--scope", nargs="+", default=[""],
                         help="instance prefixes of the modules to compare (default: all)")
     args = parser.parse_args()
@@ -342,8 +353,12 @@ def main():
             # the flow gives every test enable its net, as the scan swap does
             if pin == "SE" and patched.cells[name].startswith("ICG"):
                 continue
+            # Random values can miss a change that needs a rare input, such
+            # as one register address, so a cone that reads a register that
+            # the patch adds counts as changed too.
             old_net = base.pins[old].get(pin)
-            if old_net is None or patched_cones.digest(net) != base_cones.digest(old_net):
+            if old_net is None or patched_cones.digest(net) != base_cones.digest(old_net) \
+                    or any(register not in base.by_key for register in patched_cones.registers_of(net)):
                 changed.append((key, name, pin))
     removed = sorted(key for key in base.by_key if key.startswith(tuple(args.scope)) and key not in patched.by_key)
     if clocks:
@@ -365,7 +380,7 @@ def main():
     copy_cells = list(copy_cells)
 
     # write the edits
-    cell_name = {cell: f"eco1_cell_{index}" for index, cell in enumerate(copy_cells)}
+    cell_name = {cell: f"{args.prefix}_cell_{index}" for index, cell in enumerate(copy_cells)}
     new_nets = {}
 
     def net_reference(net):
@@ -380,7 +395,7 @@ def main():
         if cell == "":
             return f"port {odb_name(net)}"
         if cell in cell_name:
-            new_nets[net] = f"eco1_net_{len(new_nets)}"
+            new_nets[net] = f"{args.prefix}_net_{len(new_nets)}"
             return f"new {new_nets[net]}"
         if cell in added:
             return f"added {odb_name(cell)} {pin}"
@@ -414,7 +429,7 @@ def main():
     for cell in copy_cells:
         for pin, net in sorted(patched.pins[cell].items()):
             if directions[(patched.cells[cell], pin)] == "OUTPUT":
-                new_nets.setdefault(net, f"eco1_net_{len(new_nets)}")
+                new_nets.setdefault(net, f"{args.prefix}_net_{len(new_nets)}")
                 lines.append(f"eco_connect {cell_name[cell]} {pin} {tcl_word('new ' + new_nets[net])}")
             else:
                 lines.append(f"eco_connect {cell_name[cell]} {pin} {tcl_word(net_reference(net))}")

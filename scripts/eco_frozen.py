@@ -57,6 +57,12 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--start-key", required=True, help="path of the start layout as the configuration gives it")
     parser.add_argument("--check", action="store_true", help="fail if the configuration's table differs")
+    parser.add_argument("--label", default="logic of release 1.0's changed cones and test_mode buffers left without loads",
+                        help="comment above the removed cells")
+    parser.add_argument("--reason", default="The ECO sweeps the cells of the cones that the patch replaces (the tap_clk "
+                        "gate enable, the tap buffer chip and gate enables, the tap port read enable) and the test_mode "
+                        "buffers that drive nothing once the unit and inferred gates take scan_en. No other start cell "
+                        "moves; fillers, which give way to the new cells, are not compared.")
     args = parser.parse_args()
 
     start = read_components(args.start)
@@ -89,13 +95,10 @@ def main():
              f"start = {json.dumps(args.start_key)}",
              'keep = ["ports", "pins", "pin_order", "outline", "placement"]',
              "except = ["]
-    lines.append("  # logic of release 1.0's changed cones and test_mode buffers left without loads")
+    lines.append(f"  # {args.label}")
     lines += [f"  {json.dumps(name)}," for name in logic]
     lines.append("]")
-    lines.append('reason = "The ECO sweeps the cells of the cones that the patch replaces (the tap_clk gate enable, '
-                 'the tap buffer chip and gate enables, the tap port read enable) and the test_mode buffers that '
-                 'drive nothing once the unit and inferred gates take scan_en. No other start cell moves; fillers, '
-                 'which give way to the new cells, are not compared."')
+    lines.append(f"reason = {json.dumps(args.reason)}")
     lines.append(END)
     table = "\n".join(lines)
 

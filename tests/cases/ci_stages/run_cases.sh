@@ -4,8 +4,8 @@
 set -u
 out=${1:-build/cases/ci_stages}
 stand_in=tests/cases/ci_stages/stand_in.mk
-post_layout="compact-check-final compact-layout-checks compact-check-cases compact-clock-slew compact-gating
-             compact-scan-flush compact-equivalence"
+post_layout="eco2 eco2-check-final eco2-layout-checks compact-check-cases eco2-clock-slew eco2-gating
+             eco2-scan-flush eco2-equivalence"
 status=0
 
 # run the stages with the stand-ins, failing those named, on a 15-core budget
@@ -24,10 +24,10 @@ mkdir -p "$out"
 # With no failure, every stage passes and so does CI.
 if run good ""; then
   passed=$(grep -v "^#" "$out/good/stages.txt" | grep -c " passed$")
-  if [ "$passed" -eq 17 ] && grep -q "^# CI PASS" "$out/good/stages.txt"; then
-    echo "ci stage cases: case good passes with 17 stages passed, as it should"
+  if [ "$passed" -eq 19 ] && grep -q "^# CI PASS" "$out/good/stages.txt"; then
+    echo "ci stage cases: case good passes with 19 stages passed, as it should"
   else
-    echo "ci stage cases: FAIL, case good passed with $passed of 17 stages logged as passed"
+    echo "ci stage cases: FAIL, case good passed with $passed of 19 stages logged as passed"
     status=1
   fi
 else
@@ -36,18 +36,18 @@ else
 fi
 
 # A failed simulation stops CI, while the stages beside it still run.
-if run xcheck compact-xcheck; then
+if run xcheck eco2-xcheck; then
   echo "ci stage cases: FAIL, case xcheck passed"
   status=1
-elif [ "$(result xcheck compact-xcheck)" = failed ] && [ "$(result xcheck compact-equivalence)" = passed ] \
-     && grep -q "^# CI FAIL, 1 of 17 stages did not pass: compact-xcheck$" "$out/xcheck/stages.txt"; then
-  echo "ci stage cases: case xcheck fails and names compact-xcheck alone, as it should"
+elif [ "$(result xcheck eco2-xcheck)" = failed ] && [ "$(result xcheck eco2-equivalence)" = passed ] \
+     && grep -q "^# CI FAIL, 1 of 19 stages did not pass: eco2-xcheck$" "$out/xcheck/stages.txt"; then
+  echo "ci stage cases: case xcheck fails and names eco2-xcheck alone, as it should"
 else
-  echo "ci stage cases: FAIL, case xcheck failed without naming compact-xcheck alone, see $out/xcheck/stages.txt"
+  echo "ci stage cases: FAIL, case xcheck failed without naming eco2-xcheck alone, see $out/xcheck/stages.txt"
   status=1
 fi
 
-# A failed flow leaves every check of the layout not run, and none of them passed.
+# A failed flow leaves the ECO and every check of the layout not run, and none of them passed.
 if run final compact; then
   echo "ci stage cases: FAIL, case final passed"
   status=1
@@ -59,8 +59,8 @@ else
       *) wrong="$wrong $name" ;;
     esac
   done
-  if [ "$(result final compact)" = failed ] && [ -z "$wrong" ] && grep -q "^# CI FAIL, 8 of 17" "$out/final/stages.txt"; then
-    echo "ci stage cases: case final fails with the 7 layout checks not run, as it should"
+  if [ "$(result final compact)" = failed ] && [ -z "$wrong" ] && grep -q "^# CI FAIL, 9 of 19" "$out/final/stages.txt"; then
+    echo "ci stage cases: case final fails with the 8 stages after it not run, as it should"
   else
     echo "ci stage cases: FAIL, case final logged${wrong:- its stages} wrongly, see $out/final/stages.txt"
     status=1

@@ -1,4 +1,4 @@
-# Functional ECO 1 on the routed layout of release 1.0
+# Functional ECO on a routed layout
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
@@ -123,18 +123,20 @@ proc move_pin {iterm net} {
 
 index_sinks [scan_enable_nets]
 
-# Test enables: every clock gate but the divider and tap_clk gates takes
-# scan_en, from the scan_en net of its nearest scan flop.
-set test_mode [[$block findBTerm test_mode] getNet]
-set moved_enables 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[string match u_clocks.* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  move_pin [$inst findITerm SE] [nearest_scan_enable $x $y]
-  incr moved_enables
+# Test enables (ECO 1 only, ECO_TEST_ENABLES = 1): every clock gate but the
+# divider and tap_clk gates takes scan_en, from the scan_en net of its
+# nearest scan flop.
+if {![info exists ::env(ECO_TEST_ENABLES)] || $::env(ECO_TEST_ENABLES)} {
+  set moved_enables 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match u_clocks.* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    move_pin [$inst findITerm SE] [nearest_scan_enable $x $y]
+    incr moved_enables
+  }
+  puts "eco: $moved_enables clock gates take their test enable from scan_en"
 }
-puts "eco: $moved_enables clock gates take their test enable from scan_en"
 
 # Changed cones, from the two syntheses
 proc find_inst {name} {
@@ -145,6 +147,7 @@ proc find_inst {name} {
   return $inst
 }
 
+set ::net_prefix [expr {[info exists ::env(ECO_NET_PREFIX)] ? $::env(ECO_NET_PREFIX) : "eco1_"}]
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -152,7 +155,7 @@ proc pin_net {inst pin} {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] eco1_[string map {/ _ . _} [$inst getName]]_$pin]
+    set net [odb::dbNet_create [ord::get_db_block] $::net_prefix[string map {/ _ . _} [$inst getName]]_$pin]
     $iterm connect $net
   }
   return $net
@@ -225,12 +228,13 @@ source $::env(EDITS_FILE)
 
 # Place each new cell at the middle of the placed cells it connects to,
 # first those beside old cells, then those beside new cells placed so far.
-proc place_beside {inst} {
+proc place_beside {inst {max_pins 0}} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$max_pins > 0 && [llength [$net getITerms]] > $max_pins} continue
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {$peer eq $inst || ![$peer isPlaced]} continue
@@ -238,6 +242,9 @@ proc place_beside {inst} {
       lappend xs $x
       lappend ys $y
     }
+  }
+  if {$xs eq "" && $max_pins > 0} {
+    return [place_beside $inst 0]
   }
   if {$xs eq ""} {
     return 0
@@ -249,23 +256,118 @@ proc place_beside {inst} {
   return 1
 }
 
+proc place_new_cells {waiting max_pins} {
+  while {[llength $waiting] > 0} {
+    set still {}
+    foreach inst $waiting {
+      if {![place_beside $inst $max_pins]} {
+        lappend still $inst
+      }
+    }
+    if {[llength $still] == [llength $waiting]} {
+      utl::error FLW 916 "eco: [llength $still] new cells connect to no placed cell"
+    }
+    set waiting $still
+  }
+}
+
 set waiting {}
 foreach inst $::added {
   if {![$inst isPlaced]} {
     lappend waiting $inst
   }
 }
-while {[llength $waiting] > 0} {
-  set still {}
-  foreach inst $waiting {
-    if {![place_beside $inst]} {
-      lappend still $inst
+place_new_cells $waiting 0
+
+# Tree taps (ECO_TREE_TAPS = 1). A new cell that reads a register output
+# which drives a buffer tree takes the signal from a net of that tree of the
+# same polarity instead of the register's own net, whose load would slow the
+# whole tree (the core reset's root, in ECO 2). Of the tree's nets with
+# enough setup slack the nearest is taken, and the new cells are placed
+# again beside their other loads.
+proc tree_nets {root} {
+  set queue [list [list $root 0]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] net inverted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::added $inst] >= 0} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set flip [expr {[string match INV* $master] ? 1 - $inverted : $inverted}]
+        lappend queue [list [[$inst findITerm Y] getNet] $flip]
+      }
     }
   }
-  if {[llength $still] == [llength $waiting]} {
-    utl::error FLW 916 "eco: [llength $still] new cells connect to no placed cell"
+  set same {}
+  foreach entry [lrange $queue 1 end] {
+    lassign $entry net inverted
+    if {!$inverted} {
+      lappend same $net
+    }
   }
-  set waiting $still
+  return $same
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(ECO_TREE_TAPS)] && $::env(ECO_TREE_TAPS)} {
+  estimate_parasitics -placement
+  set tap_slack [expr {[info exists ::env(ECO_TAP_SLACK)] ? $::env(ECO_TAP_SLACK) : 150}]
+  set retaken {}
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [driver_of $net]
+      if {$driver eq "" || ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} continue
+      set candidates [tree_nets $net]
+      if {$candidates eq ""} continue
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 0
+      set fallback ""
+      set fallback_slack 0
+      foreach candidate $candidates {
+        set source [driver_of $candidate]
+        set pin [get_pins -quiet [[$source getInst] getName]/[[$source getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        lassign [[$source getInst] getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$slack >= $tap_slack && ($best eq "" || $distance < $best_distance)} {
+          set best $candidate
+          set best_distance $distance
+        }
+        if {$fallback eq "" || $slack > $fallback_slack} {
+          set fallback $candidate
+          set fallback_slack $slack
+        }
+      }
+      if {$best eq ""} {
+        set best $fallback
+      }
+      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] takes [$net getName] from tree net [$best getName]"
+      move_pin $iterm $best
+      lappend retaken $inst
+    }
+  }
+  set waiting {}
+  foreach inst $::added {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus UNPLACED
+      lappend waiting $inst
+    }
+  }
+  place_new_cells $waiting 16
 }
 
 # Sweep the old cones: remove logic whose outputs no longer drive anything,
@@ -325,9 +427,9 @@ foreach line $::removed {
   puts "eco: removed $line"
 }
 
-# Stitch each added register into the scan chain given by SCAN_CHAIN
-# (ECO1_SCAN_CHAIN), after the chain's flop that lies nearest to it, and
-# write the ECO's chain list.
+# Stitch the added registers into the scan chains listed in ECO_SCAN_CHAIN,
+# one to each chain in turn, after the chain's flop that lies nearest to it,
+# and write the ECO's chain list.
 proc read_chains {path} {
   set chains {}
   set file [open $path]
@@ -346,9 +448,12 @@ proc read_chains {path} {
 }
 
 set chains [read_chains $::env(START_SCAN_CHAINS)]
-set chain $::env(ECO_SCAN_CHAIN)
+set chain_list $::env(ECO_SCAN_CHAIN)
+set chain_index 0
 foreach inst $::added {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set chain [lindex $chain_list [expr {$chain_index % [llength $chain_list]}]]
+  incr chain_index
   lassign [$inst getLocation] x y
   set flops [dict get $chains $chain flops]
   set best -1
