@@ -55,7 +55,8 @@ set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 2200 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$ahb_outside -min 0 [get_ports {hreadyout hresp hrdata[*]}]
 
-# test controls
+# Test controls. Both sign-off modes hold them by case analysis, so this
+# budget times no path there.
 set_input_delay {*}$core_outside -max 300 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
 

@@ -39,7 +39,8 @@ set_output_delay {*}$ahb_outside -max 300 [get_ports scan_out[16]]
 set_output_delay {*}$ahb_outside -min 0 [get_ports scan_out[16]]
 
 # Every other port is timed against its shift clock with the budget of
-# the scan ports.
+# the scan ports. test_mode and scan_en are held above, so their budget
+# times no path.
 set core_inputs [get_ports {rx_valid rx_data[*] rx_burst_id[*] burst_window tap_ready test_mode scan_en}]
 set_input_delay {*}$core_outside -max 300 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

@@ -207,11 +207,14 @@ Clocks
 ``core_clk`` (740.7 ps) is the root of the core, half and quarter clocks,
 which the block makes with its own clock gates, and of the forwarded
 ``tap_clk``. ``hclk`` (4.0 ns) clocks the AHB slave and has no required
-relation to ``core_clk``. Keep ``core_clk`` running while ``core_rst_n`` is
-low, and ``hclk`` while ``hresetn`` is low, because the registers take their
-reset on clock edges. The tree inside the block is finished, so drive each
-copy's ``core_clk`` pin from a balanced leaf of your tree with a slew no
-slower than a BUFx4_ASAP7_75t_L gives it, as the budgets assume.
+relation to ``core_clk``. Keep ``core_clk`` running while ``core_rst_n`` or
+``hresetn`` is low, and ``hclk`` while ``hresetn`` is low, because the
+registers take their reset on clock edges and the core side of the bridge
+must see every bus reset. You may stop ``hclk`` whenever no transfer to the
+block is in its data phase, also through a core reset. The tree inside the
+block is finished, so drive each copy's ``core_clk`` pin from a balanced
+leaf of your tree with a slew no slower than a BUFx4_ASAP7_75t_L gives it,
+as the budgets assume.
 
 The port budgets count from the clock arrival at a reference register
 inside the block, so balance your tree to the insertion delays below. They
@@ -339,10 +342,14 @@ delay.
      - hclk
      - 2.2 ns
      - output delay
-   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - core (chain 16 on hclk)
      - 300 ps
      - input or output delay
+   * - ``test_mode``, ``scan_en``
+     - none
+     - not timed
+     - held by case analysis in every mode
    * - ``core_rst_n``
      - core
      - 300 ps, within 740.7 ps to the synchronizers
@@ -524,6 +531,13 @@ What the views leave out
 * The models hold timing arcs only, no power.
 * No mode times the capture cycle of scan test: ``func`` holds ``test_mode``
   at 0 and ``shift`` holds ``scan_en`` at 1.
+* No mode times ``test_mode`` or ``scan_en`` themselves, since both modes
+  hold both by case analysis, and their input delays in the constraints
+  time no path. The ``scan_en`` tree reaches every scan flop and the unit
+  and inferred clock gates, and ``test_mode`` the divider and ``tap_clk``
+  gates. Change either only with the clocks stopped, or leave your test
+  program's own margin before the next clock edge, since the block gives no
+  figure for these paths.
 * The chain order is not handed over as a scan DEF or list. It is written
   beside the flow's results as ``scan_chains.txt``.
 * There is no power intent (UPF), since the block has one supply and no

@@ -406,6 +406,9 @@ Bits not listed read 0, and writes to them are ignored. The counters wrap.
    * - [7]
      - Timing hand-off register full
 
+A STATUS read is one snapshot: every field shows the block's state in the
+same core cycle, the cycle before the read samples the register.
+
 Clearing CTRL.enable stops the block from taking new bursts. Bursts in flight
 finish, and STATUS.idle goes high when they have. Each inverter pass latches
 TAP_GAIN when it starts and keeps that value to its end, so a write to
@@ -620,12 +623,15 @@ Integration notes
 Clocks
 ------
 
-``core_clk`` must run while ``core_rst_n`` is low, and ``hclk`` while
-``hresetn`` is low, because the registers take their reset on clock edges.
-``hclk`` has no required relation to ``core_clk``. ``tap_clk`` is a generated
-clock on the output port, and the tap port's budgets are measured against it
-at the pin, so the chip's constraints for the equalizer should time its tap
-registers from the same clock.
+``core_clk`` must run while ``core_rst_n`` or ``hresetn`` is low, and
+``hclk`` while ``hresetn`` is low, because the registers take their reset on
+clock edges and the core side of the bridge must see every bus reset.
+``hclk`` has no other required relation to ``core_clk``. You may stop
+``hclk`` whenever no transfer to the block is in its data phase, also through
+a core reset. ``tap_clk`` is a generated clock on the output port, and the
+tap port's budgets are measured against it at the pin, so the chip's
+constraints for the equalizer should time its tap registers from the same
+clock.
 
 Resets
 ------

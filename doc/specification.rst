@@ -888,7 +888,10 @@ A core reset alone does the following:
   word whose write was under way when the reset asserted.
 * The AHB side sees the reset within four hclk edges and from then on answers
   every access that needs the core with ERROR, until it sees the release. The
-  interface guide gives the outcome of an access under way.
+  interface guide gives the outcome of an access under way. With ``hclk``
+  stopped it sees the reset only when ``hclk`` restarts, and misses one that
+  has ended by then. Accesses after the restart are answered correctly in
+  either case, because the acknowledge toggle keeps its value.
 * ``tap_clk`` stops within two core edges and restarts only after quarter
   edges have cleared ``tap_valid``, as the next paragraphs give. It never
   shows the core rate while the phase counter is held (design review, case
@@ -935,9 +938,22 @@ Bridge and AHB reset
 
 The hclk side of the bridge holds its request toggle, which ``hreset_n``
 resets, and the address, data and write flag. The core side holds its
-acknowledge toggle, which ``reset_block_n`` resets, and the response.
-``reset_block_n`` crosses to hclk as ``core_up``, and ``hreset_n`` crosses to
-the core as ``bus_up``, each through a 2-stage synchronizer.
+acknowledge toggle and the response. ``reset_block_n`` crosses to hclk as
+``core_up``, and ``hreset_n`` crosses to the core as ``bus_up``, each through
+a 2-stage synchronizer.
+
+A core reset alone keeps the acknowledge toggle. ``hclk`` may be stopped
+through a core reset, and the hclk side then never sees ``core_up`` fall, so
+a cleared toggle would complete its next access on a stale response. The
+toggle is cleared only at a core edge at which ``reset_block_n`` and
+``bus_up`` are both low, when the hclk side is in reset as well. The request
+toggle is still cleared by ``hreset_n`` alone, which is safe because
+``core_clk`` must run while ``hresetn`` is low (interface guide, Clocks), so
+the core side always sees ``bus_up`` fall first. At power-up both resets are
+low together, which gives the acknowledge toggle its first value. Any start
+value works in the block, since the hclk side follows the toggle while no
+request is out, but a four-state simulation shows it unknown until both
+resets have overlapped.
 
 * A request is seen when the synchronized request differs from the core
   side's last-seen value, and an acknowledge when the synchronized acknowledge
@@ -974,7 +990,7 @@ Minimum lengths
      - 4 core cycles
      - A margin over the asynchronous clears of the reset synchronizer and the
        quarter-edge counter. ``reset_block_n`` then stays low for the pulse and
-       42 core cycles (31 ns) after it, of which the bridge needs about 22.
+       42 core cycles (31 ns) after it, of which the bridge needs about 28.
    * - ``hresetn``
      - 2 hclk cycles
      - A bus reset can leave one acknowledge in flight, which reaches the hclk
@@ -1000,11 +1016,17 @@ its clock, counting the edge that may miss the change.
    * - Quarter registers (tap port) cleared before ``tap_clk`` opens
      - 1 quarter edge
      - 10 quarter edges
-   * - Core reset: the acknowledge toggle that it clears settles through
-       4 hclk stages before the hclk side sees ``core_up`` rise through
-       2 stages and sends a request
-     - about 16 ns, 22 core cycles
-     - 42 core cycles, 31 ns
+   * - Both resets: a core reset that asserts while ``bus_up`` is low
+       clears the acknowledge toggle on its first core edge, and the change
+       settles through 4 hclk stages while the hclk side sees ``core_up``
+       low
+     - 5 hclk edges and 1 core cycle, about 21 ns, 28 core cycles
+     - ``reset_block_n`` low for 46 core cycles, 34 ns
+   * - Both resets: a bus reset that asserts during a core reset clears the
+       acknowledge toggle when the core side sees ``bus_up`` fall (3 core
+       edges), and the change reaches the hclk side by the fifth hclk edge
+     - first request on the sixth hclk edge or later
+     - the sixth edge at the earliest
    * - Bus reset: the core side sees ``bus_up`` fall and copies the request
        toggle that the reset clears (one hclk edge), which settles through
        4 core stages
