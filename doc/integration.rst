@@ -76,13 +76,31 @@ the scan chains do not change. What changes for you is the macro itself:
      - x 54.492 to 200.796 um
 
 The die is 630 rows high, an even number, so a copy in MX or R180 has an N
-row lowest, where release 1.0's had an FS row. Take the LEF, the netlist,
-the SPEF and the timing models from ``make handoff`` with the compact
-layout's results (``HANDOFF_RESULTS=build/compact/results/asap7/bpp/base``,
-the clock report and sign-off report of the same layout); your front end's
-sample bus pins must follow the west pins above, since the block abuts it.
-The supply straps keep their width and pitch, and the bump points of the
-compact layout are in ``signoff/bpp_compact.toml``.
+row lowest, where release 1.0's had an FS row. Your front end's sample bus
+pins must follow the west pins above, since the block abuts it. The supply
+straps keep their width and pitch, and the bump points of the compact
+layout are in ``signoff/bpp_compact.toml`` and ``signoff/bpp_eco2.toml``.
+
+Changes in release 2.1
+======================
+
+Release 2.1 is release 2.0 with functional ECO 2 on its routed layout. The
+outline, the pins, the port budgets and the timing models' arcs do not
+change. ``make handoff`` builds the views of release 2.1 by default.
+
+* Clocks. Keep ``core_clk`` running while ``hresetn`` is low, as well as
+  while ``core_rst_n`` is low. You may stop ``hclk`` whenever no transfer to
+  the block is in its data phase, also through a core reset, and the
+  accesses after the restart are answered correctly. Release 2.0 could
+  complete the first of them with the response of an access from before
+  the reset.
+* STATUS. A read returns every field from one core cycle, the cycle before
+  the read samples the register, so it never shows idle beside a filling
+  bank. Each field reads one core cycle later than in release 2.0.
+* Test controls. ``test_mode`` and ``scan_en`` are not timed in any mode,
+  and the port budget table says so (see `What the views leave out`_).
+* Scan. Chains 0, 2, 4, 6, 8, 10 and 12 hold one more flop, 1,767, and now
+  deliver their data inverted (see `Scan`_).
 
 Views
 =====
@@ -419,7 +437,11 @@ enables. Tie ``test_mode`` and ``scan_en`` to 0 in functional operation.
      - Clock
      - Flops
      - Output
-   * - 0 to 15
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``core_clk``
+     - 1,767 each
+     - inverted
+   * - 1, 3, 5, 7, 9, 11, 13 to 15
      - ``core_clk``
      - 1,766 each
      - not inverted
@@ -430,9 +452,8 @@ enables. Tie ``test_mode`` and ``scan_en`` to 0 in functional operation.
 
 Each scan flop drives the next one's scan input from its inverted output, so
 a chain with an odd number of flops delivers its data inverted. The chain
-order and lengths are those of the release 1.1 layout, which the scan flush
-passed in full. In release 1.0 chain 0 had 1,765 flops and an inverted
-output. The order itself is not among the views (see `What the
+order and lengths are those of the release 2.1 layout, which the scan flush
+passed in full. The order itself is not among the views (see `What the
 views leave out`_). The reset synchronizers, the quarter-edge counter and the
 flops with an asynchronous clear are not on a chain.
 

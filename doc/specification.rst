@@ -1083,9 +1083,9 @@ on the tap buffer's read-phase term, which only withholds reads. A fault on
      - AHB slave and the hclk side of the bridge
 
 No chain has more than 2,000 flops or mixes clocks, and no chain ends on the
-first stage of a synchronizer. ``tap_run`` joins chain 0, the one chain that
-was one flop shorter than the others, so every core chain now holds 1,766
-flops and the longest is as long as in release 1.0. The only unscanned flops are those of the reset
+first stage of a synchronizer. Chains 0, 2, 4, 6, 8, 10 and 12 hold 1,767
+flops, each with one of the seven STATUS registers, and the other core
+chains 1,766. The only unscanned flops are those of the reset
 synchronizers and the quarter-edge counter, which need an asynchronous clear. The
 flow stitches the chains, so ``scan_out`` is tied to 0 in the RTL.
 
