@@ -3,7 +3,7 @@ Bauchite-BPP integration guide
 ================================
 
 The line terminal carries eight copies of the block ``bpp``, one for each
-upstream port. Each copy is a hardened macro of 261.846 x 174.690 um in
+upstream port. Each copy is a hardened macro of 255.150 x 170.100 um in
 ASAP7 with 27 SRAM macros inside, and it runs at 1.35 GHz at the slow corner
 (SS, 0.63 V, 100 C). The ports and their protocols are described in the
 Bauchite-BPP interface guide, and the function in the Bauchite-BPP
@@ -12,11 +12,14 @@ specification.
 Release 1.1 is release 1.0 with functional ECO 1 on its routed layout. The
 ECO changes what you see at three points, given in `Changes in release 1.1`_,
 and the compact layout of release 2.0 changes the outline and the pin places,
-given in `Changes in release 2.0 (compact layout)`_.
-The figures below are of release 1.0, the routed layout of run route-14
-(commit 3545c24), taken from its sign-off run signoff-8, its clock report or
-the hand-off views of run handoff-2, as named. The ECO moves no cell of that
-layout, and its own timing figures are in the ECO's run record in ``runs/``.
+given in `Changes in release 2.0 (compact layout)`_. Release 2.1 is release
+2.0 with functional ECO 2, given in `Changes in release 2.1`_.
+The outline, rows and pins below are those of the compact layout (run
+compact-3, which ECO 2 keeps). The other figures below are of release 1.0,
+the routed layout of run route-14 (commit 3545c24), taken from its sign-off
+run signoff-8, its clock report or the hand-off views of run handoff-2, as
+named. The later releases' timing figures are in their run records in
+``runs/``.
 
 Changes in release 1.1
 ======================
@@ -75,9 +78,8 @@ the scan chains do not change. What changes for you is the macro itself:
      - x 55.884 to 206.076 um
      - x 54.492 to 200.796 um
 
-The die is 630 rows high, an even number, so a copy in MX or R180 has an N
-row lowest, where release 1.0's had an FS row. Your front end's sample bus
-pins must follow the west pins above, since the block abuts it. The supply
+A copy in MX or R180 now has an N row lowest, where release 1.0's had an FS
+row (see `Placement`_). Your front end's sample bus pins must follow the west pins above, since the block abuts it. The supply
 straps keep their width and pitch, and the bump points of the compact
 layout are in ``signoff/bpp_compact.toml`` and ``signoff/bpp_eco2.toml``.
 
@@ -149,11 +151,11 @@ the model`_.
 Placement
 =========
 
-The block has 631 rows of 0.270 um on the 0.054 um site grid, from a local y
-of 2.160 um to 172.260 um, and its lowest row has orientation N. The die is
-647 rows high, an odd number, so a copy in MX or R180 has an FS row lowest.
-Place R0 and MY copies so that the lowest row falls on one of your N rows,
-and MX and R180 copies so that it falls on an FS row. Keep x on the site grid.
+The block has 614 rows of 0.270 um on the 0.054 um site grid, from a local y
+of 2.160 um to 167.940 um, and its lowest row has orientation N. The die is
+630 rows high, an even number, so a copy in any orientation has an N row
+lowest. Place every copy so that its lowest row falls on one of your N rows.
+Keep x on the site grid.
 The pins sit on the M4 and M5 tracks of the block's own grid, so a copy
 whose origin is a multiple of 0.432 um in x and 2.160 um in y keeps them on
 the same tracks as the top (derived from the 48 nm pitch of M4 and M5 and the
@@ -191,31 +193,31 @@ Every signal pin is a 0.024 x 0.096 um rectangle that touches the outline.
      - ``rx_valid``, ``rx_data``, ``rx_burst_id``, ``burst_window``
      - 266
      - M4
-     - y 45.324 to 129.324 um
+     - y 45.324 to 124.764 um
      - 0.288 and 0.336 um
    * - East
      - timing result and tap port, ``tap_clk`` included
      - 254
      - M4
-     - y 45.324 to 129.324 um
+     - y 45.324 to 124.764 um
      - 0.288 and 0.336 um
    * - North
      - AHB-Lite slave, ``hclk`` and ``hresetn`` included
      - 92
      - M5
-     - x 80.508 to 106.716 um
+     - x 79.932 to 106.140 um
      - 0.288 um
    * - South
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 38
      - M5
-     - x 55.884 to 206.076 um
+     - x 54.492 to 200.796 um
      - 0.672 um and more
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 2.0 um wide,
 one of each net every 6.48 um, running north to south across the core
-(local y 2.151 to 172.539 um). The M8 straps (2.0 um, every 6.48 um, west to
+(local y 2.151 to 167.949 um). The M8 straps (2.0 um, every 6.48 um, west to
 east) are part of the same pins. The LEF check holds all of these to the
 routed DEF.
 
@@ -286,7 +288,7 @@ Tap port
 
 The equalizer has only the core clock, so the block forwards its quarter
 clock as ``tap_clk``, a clock of 2,962.8 ps that rises with every fourth
-rising edge of ``core_clk`` and stays high for one core period. Use only its
+rising edge of ``core_clk`` and stays high for half a core period. Use only its
 rising edges. Clock the equalizer's tap registers from ``tap_clk`` at the
 copy's pin and time the port against it there, with 1.48 ns of budget in and
 out and no insertion added, since ``tap_clk`` reaches no register inside the

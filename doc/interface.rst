@@ -209,7 +209,8 @@ registered ready would act one transfer late.
      - 1
      -
      - static
-     - Forces every clock gate on
+     - Forces the divider and ``tap_clk`` gates on. ``scan_en`` opens the
+       unit and inferred gates in shift.
    * - ``scan_en``
      - in
      - 1
@@ -267,7 +268,7 @@ Timing result
 ``timing_valid`` is high for one core cycle per processed burst. In that
 cycle ``timing_offset``, ``timing_metric`` and ``timing_burst_id`` take the
 burst's values, and they hold them until the next pulse. A core reset sets
-them to 0. Results come out in the order in which the bursts were captured,
+them to 0 from the first core edge, as it does ``timing_valid``. Results come out in the order in which the bursts were captured,
 and a burst's result always comes before its first tap word.
 
 Tap port
@@ -329,7 +330,8 @@ crosses into the core domain and back, and the slave holds ``hreadyout`` low
 meanwhile. A register access takes about 11 hclk cycles and a table access a
 few more (estimate). Do not depend on that count. The slave takes exactly one
 access at a time, so accesses act in bus order. ``hrdata`` is valid in the
-last cycle of an OKAY read and not defined otherwise.
+last cycle of an OKAY read and not defined otherwise. Outside its own data
+phases the slave keeps ``hreadyout`` high and ``hresp`` OKAY.
 
 Register map
 ------------
@@ -394,7 +396,10 @@ Bits not listed read 0, and writes to them are ignored. The counters wrap.
      - Meaning
    * - [0] idle
      - No bank is filling or full, the estimate store, tap buffer and hand-off
-       register are free, and no pipeline holds data
+       register are free, and no pipeline holds data. After the last burst
+       it reads 1 in a read that samples STATUS 3 core cycles or more after
+       the ``tap_clk`` edge that takes word 255, or after the first core edge
+       that samples the fall of a short burst.
    * - [2:1]
      - Sample bank 0: 0 free, 1 filling, 2 full
    * - [4:3]
@@ -484,10 +489,9 @@ effect, except as noted for resets.
      - None. The access may or may not take effect.
 
 An access under way when ``core_rst_n`` falls may or may not have been
-carried out. OKAY only ever follows a completed access. The access may still
-complete with OKAY within 4 hclk edges of the fall of ``core_rst_n``, which
-are the 2-stage synchronizer of the core's reset and the response register,
-and after that it gets ERROR. A register write that completed is then undone by the reset, but a
+carried out. OKAY only ever follows a completed access. The OKAY can still
+be driven at the 4th hclk edge after the fall, so the master takes it at the
+5th at the latest. After that the access gets ERROR. A register write that completed is then undone by the reset, but a
 completed table write stays in the table.
 
 Shared resources
@@ -523,6 +527,15 @@ follows.
    * - Counters, STATUS
      - Read, update in the same cycle
      - Order is free. The read returns the value before or after the update.
+       BURSTS counts a result on the core edge that samples ``timing_valid``
+       high. DROPS[15:0] counts 2 core edges after the first core edge that
+       samples the rise of ``burst_window``, and DROPS[31:16] 2 core edges
+       after the first one that samples the fall of a short burst. Each
+       STATUS field changes one core edge after the state that it shows:
+       the bank fields and idle 2 core edges after the first edge that
+       samples a rise or a short burst's fall, and idle and bits [7:6] 2 core
+       edges after the ``tap_clk`` edge that takes word 255. A read sees an
+       update made at least one core edge before it samples the register.
    * - Sample banks
      - Capture writes, forward pass reads
      - Never on one bank. Capture claims only a free bank and the pass reads
@@ -585,11 +598,17 @@ its section Resets.
      - Low from the first core edge
      - Not affected
    * - ``tap_clk``
-     - Stops low within one core cycle, without a short pulse
+     - Stops within two core edges of the fall of ``core_rst_n``, after at
+       most one whole pulse on one of them. At power-up one pulse can come
+       on the first core edge with ``core_rst_n`` low.
      - Not affected
    * - ``tap_valid``
-     - Low at every rising edge of ``tap_clk``. While ``tap_clk`` is stopped
-       it may keep its last value.
+     - At the one pulse after the fall it may still offer the word that was
+       on the bus, which the equalizer may take. At power-up that pulse has
+       undefined contents, so hold the equalizer's tap receivers in reset
+       until ``core_rst_n`` is released. Low at every later rising edge of
+       ``tap_clk`` until the first word of a new burst. While ``tap_clk`` is
+       stopped it may keep its last value.
      - Not affected
    * - ``tap_ready``
      - Ignored

@@ -141,7 +141,8 @@ again.
 A burst is dropped and counted in DROPS in two cases:
 
 * No bank is free at the rise. The bank states do not change.
-* The window falls before the 256th beat. The bank returns to free.
+* The window falls before the 256th beat. The bank is free again for a rise
+  in the next cycle.
 
 The burst id travels with the burst to the timing port and the tap port, so
 that the equalizer can pair taps with the right burst after a dropped one
@@ -405,8 +406,8 @@ The products ``adj_e w2`` are exact complex products, and the negations in
 adj are exact. The shift 31 + r - G is never negative. A singular estimate
 (det = 0) gives u = 0 and all taps 0.
 
-For a well-conditioned bin the taps approximate
-``T(k) = 2^(G-1) (phi(k) / 16384) E(k)^-1``. The equalizer applies them as
+For a well-conditioned bin, with |det| at least 2^14 and every tap within
+12 bits, the taps approximate ``T(k) = 2^(G-1) (phi(k) / 16384) E(k)^-1``. The equalizer applies them as
 ``(x_out, y_out) = T (x_in, y_in)``, with taps xx and xy in the first row and
 yx and yy in the second.
 
@@ -464,7 +465,9 @@ pass, the inverter's writes and the tap port run beside them.
      - in parallel
 
 Figures without "about" were measured from the start of a forward pass in the
-simulation of test=workload, at each lane count. The figures marked "about"
+simulation of test=workload, at each lane count. A forward pass starts 2 core
+cycles after the core edge that samples the burst's 256th beat, once the
+engine and the estimate store are free. The figures marked "about"
 are estimates for the one-lane inverter, whose estimate reads take about
 1,024 core cycles.
 
@@ -474,6 +477,14 @@ estimate write (5,929 cycles into the pass at B = 1, 4,137 at B = 2). The
 estimate store is free only after the inverter's reads, so the store sets the
 interval. That leaves a margin of about 6,100 cycles (48%) at B = 1 and about
 2,000 cycles (31%) at B = 2.
+
+The tap buffer holds one burst. Each burst holds it for 3 core cycles and
+the inverter's writes (1,059 core cycles at B = 1 and 548 at B = 2, measured
+in test=workload) and then until the equalizer has taken its 256 words. A
+preamble every 12,800 / B core cycles is therefore taken without a drop as
+long as the equalizer takes a burst's 256 words within 11,738 core cycles at
+B = 1 and 5,849 at B = 2, about 45 and 22 core cycles a word. The bound is
+derived from the schedule and was not simulated at that rate.
 
 The sustained-workload run (test=workload) sends one preamble every
 12,800 / B core cycles. The ``preamble_cycles`` figure that it prints is
