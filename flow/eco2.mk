@@ -42,7 +42,7 @@ eco2-unit: $(ECO2_SRC)/.patched
 	for bench in $(ECO2_SRC)/tests/unit/*/run.sh; do sh $$bench || exit 1; done
 
 .PHONY: eco2-force eco2 eco2-checks eco2-equivalence eco2-tap-reset signoff eco2-layout-checks eco2-clock-report eco2-clock-slew eco2-gating \
-        eco2-xcheck eco2-reset-random eco2-idle-gates eco2-scan-flush eco2-check-final eco2-picture eco2-frozen \
+        eco2-xcheck eco2-reset-random eco2-idle-gates eco2-scan-flush eco2-check-final eco2-picture eco2-frozen eco2-idle-power \
         signoff-release-2.0
 
 # release 2.0's layout, brought up to date by its own flow
@@ -176,11 +176,16 @@ eco2-checks: eco2 eco2-unit eco2-tap-reset eco2-equivalence eco2-check-final eco
 signoff: eco2-checks
 	signoff run signoff/bpp_eco2.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) --out build/signoff/bpp_eco2
 
-# small picture of the ECO's routed layout
+# small picture of the ECO's routed layout for the README
 eco2-picture: eco2
 	mkdir -p $(ECO2)
 	DEF_FILE=$(ECO2_RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_FILE=$(ECO2)/eco2_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(ECO2)/picture.log
-	convert $(ECO2)/eco2_full.png -resize 720x -colors 32 $(ECO2)/eco2.png
+	convert $(ECO2)/eco2_full.png -resize 720x -colors 32 runs/eco2.png
+
+# power of the idle intervals around a burst on the ECO's layout
+ECO2_IDLE_OUT ?= $(ECO2)/idle_power
+eco2-idle-power: eco2
+	$(call idle_power_runs,$(ECO2_IDLE_OUT),--config signoff/bpp_eco2.toml --design $(ECO2)/design.json --results $(ECO2_RESULTS) --synth $(ECO2_NETLIST))
 
 endif
