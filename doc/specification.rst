@@ -407,9 +407,9 @@ adj are exact. The shift 31 + r - G is never negative. A singular estimate
 (det = 0) gives u = 0 and all taps 0.
 
 For a well-conditioned bin, with |det| at least 2^14 and every tap within
-12 bits, the taps approximate ``T(k) = 2^(G-1) (phi(k) / 16384) E(k)^-1``. The equalizer applies them as
-``(x_out, y_out) = T (x_in, y_in)``, with taps xx and xy in the first row and
-yx and yy in the second.
+12 bits, the taps approximate ``T(k) = 2^(G-1) (phi(k) / 16384) E(k)^-1``.
+The equalizer applies them as ``(x_out, y_out) = T (x_in, y_in)``, with taps
+xx and xy in the first row and yx and yy in the second.
 
 Schedule and throughput
 =======================
@@ -480,7 +480,7 @@ interval. That leaves a margin of about 6,100 cycles (48%) at B = 1 and about
 
 The tap buffer holds one burst. Each burst holds it for 3 core cycles and
 the inverter's writes (1,059 core cycles at B = 1 and 548 at B = 2, measured
-in test=workload) and then until the equalizer has taken its 256 words. A
+in simulations of test=workload) and then until the equalizer has taken its 256 words. A
 preamble every 12,800 / B core cycles is therefore taken without a drop as
 long as the equalizer takes a burst's 256 words within 11,738 core cycles at
 B = 1 and 5,849 at B = 2, about 45 and 22 core cycles a word. The bound is
