@@ -56,3 +56,22 @@ bpp_eco1,setup_slack_ns,0.012809
 bpp_eco1,synth_cells,90533
 bpp_eco1,timed_endpoints,119144
 bpp_eco1,wire_length_um,775675
+bpp_eco2,bench_bin_lanes,1
+bpp_eco2,bench_capacity_cycles,6718
+bpp_eco2,bench_preamble_cycles,12800
+bpp_eco2,bench_workload_end_ns,78846
+bpp_eco2,bench_workload_start_ns,44386
+bpp_eco2,cell_area_um2,19065
+bpp_eco2,core_area_um2,41582.6
+bpp_eco2,die_area_um2,43401
+bpp_eco2,excepted_endpoints,352
+bpp_eco2,exceptions,16
+bpp_eco2,hold_slack_ns,0.007495
+bpp_eco2,max_delays_ns,0.7407
+bpp_eco2,period_ns,0.7407
+bpp_eco2,power_mw,58.3622
+bpp_eco2,preamble_lane_cycles,6718
+bpp_eco2,setup_slack_ns,0.012702
+bpp_eco2,synth_cells,92795
+bpp_eco2,timed_endpoints,119172
+bpp_eco2,wire_length_um,758699
