@@ -212,6 +212,17 @@ The idle intervals take 18.43 mW before and after the burst (runs idle-11
 and idle-12, ``make eco2-idle-power``), against 18.41 and 18.42 mW on
 compact-3.
 
+Run release-4 is ``signoff run signoff/bpp_eco2.toml --release -j 8 --out
+build/signoff/bpp_eco2`` in the project folder at commit 3c2ab7f, which
+holds signoff-17's recorded figures. It ended in::
+
+    SIGNOFF PASS bpp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 34 minutes, with the lock (3 of 3), the frozen table (6 of 6), the
+ECO's goals (8 of 8) and the 21 recorded figures compared, and
+``signoff/pending`` empty. Its console lines are in
+``runs/signoff_report_eco2.txt``.
+
 Not checked
 -----------
 

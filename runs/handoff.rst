@@ -292,3 +292,23 @@ mode and corner), so the fast view carries the fast corner's delays: in
 handoff-5's func views, the clock-to-output of ``hreadyout`` from ``hclk``
 at the smallest table point reads 317.11 ps at SS, 226.50 ps at TT and
 176.57 ps at FF.
+
+ECO 2 layout, views of release 2.1 (run handoff-6)
+--------------------------------------------------
+
+``flow/handoff.mk`` now names ECO 2's layout by default
+(``build/compact/results/asap7/bpp/eco2``, ``build/eco2/clockrep/report`` and
+``build/signoff/bpp_eco2/report.json``). Run handoff-6 built the views of
+eco2-3 in the project folder, checked them against the report of signoff-17
+(the same layout, rebuilt byte for byte) and ran the bad-view cases::
+
+    make handoff
+    make -j 3 handoff-checks HANDOFF_JOBS=3 HANDOFF_REFERENCE=<signoff-17's report.json>
+    make handoff-cases HANDOFF_JOBS=3 HANDOFF_REFERENCE=<signoff-17's report.json>
+
+The three checks passed: the LEF holds the outline and 652 pins as the
+routed DEF does, the six models' port slacks stay within their bounds, and
+the netlist's 12 figures are within 0.5 ps of sign-off, with the
+stand-alone outputs up to 36.26 ps worse at func SS (within 40 ps), as for
+release 2.0. The cases ended in ``HANDOFF CASES PASS: 8 of 8 bad views
+failed their check``.

@@ -183,3 +183,16 @@ drc-72,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 17; 94 windows),drc_seeds.rst
 drc-73,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 82; 94 windows),drc_seeds.rst
 drc-74,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 102; 94 windows),drc_seeds.rst
 drc-75,drc,,,,,,0,,,ad3e6a2 (compact-3 GDS; seed 106; 94 windows),drc_seeds.rst
+eco2-1,eco,core,-22.2,,0.5,0,0,,,03e1e3a work tree (compact-3 + ECO 2 with every new load on the register's own net: the core reset's root net drove 1 buffer and 4 new loads; flow layout check func SS -22.2 ps at u_correlator's unit gate enable; repeated once by make eco2 before the tree taps were switched on),eco2.rst
+eco2-2,eco,core,8.3,,0.5,0,0,,,03e1e3a work tree (tree taps; edits and hold repair by hand at 4 threads; the first hold repair ran without -hold_missed_only and was stopped at 3314 cells; again with it: 4 cells; flow layout check),eco2.rst
+eco2-3,eco,core,7.7,,0.5,0,0,19065,103088,03e1e3a (make eco2 THREADS=8: 106 cells added 37 removed 207 nets rerouted; 3 hold cells; flow layout check; DEF sha256 ff627d5b),eco2.rst
+eco2-checks-1,checks,,,,,,,,,03e1e3a (eco2-3; make -j 4 eco2-checks; every check passes; frozen table matches),eco2.rst
+eco2-slack-1,signoff,core,12.7,,7.5,,,,,03e1e3a (eco2-3; signoff --only slack and electrical; both pass),eco2.rst
+eco2-bench-1,bench,,,,,,,,,491df3c (signoff --only lock design bench on the patched copy: 16 of 16; the two new cases fail on release 2.0's RTL in the simulator),eco2.rst
+eco2-function-1,mutants,,,,,,,,,930888b (signoff --only coverage and mutants: lines and branches 100%; 29 of 30 and 19 of 20 mutants caught; the two survivors of release 2.0),eco2.rst
+idle-11,power,,,,,,,,,9cfa8f1 (eco2-3; make eco2-idle-power; idle before the burst 18.43 mW),eco2.rst
+idle-12,power,,,,,,,,,9cfa8f1 (eco2-3; make eco2-idle-power; idle after the burst 18.43 mW),eco2.rst
+ci-eco2-1,ci,,,,,,0,,,9cfa8f1 (.ci/run in a clean clone with an empty home; 19 stages passed; 724 s; beside signoff-17; ECO DEF byte for byte eco2-3's),eco2.rst
+signoff-17,signoff,core,12.7,0,7.5,0,0,19065,103088,930888b (make signoff THREADS=8 SIGNOFF_JOBS=8 in a clean clone with empty HOME; compact-3 and eco2-3 rebuilt byte for byte; eco2-checks pass; SIGNOFF PASS 28 passed; lock N/A outside the project folder; 19 figures recorded; 54 min),eco2.rst
+release-4,signoff,core,12.7,0,7.5,0,0,19065,103088,3c2ab7f (signoff run signoff/bpp_eco2.toml --release -j 8 in the project folder; SIGNOFF PASS 30 passed; lock 3 of 3; frozen 6 of 6; goals 8 of 8; record 21 of 21; nothing open; 34 min),eco2.rst
+handoff-6,handoff,,,,,,,,,3c2ab7f (eco2-3 views; LEF model and netlist checks pass against signoff-17's report; 8 of 8 bad views fail their check),handoff.rst
