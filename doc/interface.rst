@@ -399,7 +399,7 @@ Bits not listed read 0, and writes to them are ignored. The counters wrap.
        register are free, and no pipeline holds data. After the last burst
        it reads 1 in a read that samples STATUS 3 core cycles or more after
        the ``tap_clk`` edge that takes word 255, or after the first core edge
-       that samples the fall of a short burst.
+       that samples the fall of a short burst (run probe-1).
    * - [2:1]
      - Sample bank 0: 0 free, 1 filling, 2 full
    * - [4:3]

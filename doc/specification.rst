@@ -467,7 +467,7 @@ pass, the inverter's writes and the tap port run beside them.
 Figures without "about" were measured from the start of a forward pass in the
 simulation of test=workload, at each lane count. A forward pass starts 2 core
 cycles after the core edge that samples the burst's 256th beat, once the
-engine and the estimate store are free. The figures marked "about"
+engine and the estimate store are free (run probe-1). The figures marked "about"
 are estimates for the one-lane inverter, whose estimate reads take about
 1,024 core cycles.
 
@@ -478,13 +478,15 @@ estimate store is free only after the inverter's reads, so the store sets the
 interval. That leaves a margin of about 6,100 cycles (48%) at B = 1 and about
 2,000 cycles (31%) at B = 2.
 
-The tap buffer holds one burst. Each burst holds it for 3 core cycles and
-the inverter's writes (1,059 core cycles at B = 1 and 548 at B = 2, measured
-in simulations of test=workload) and then until the equalizer has taken its 256 words. A
-preamble every 12,800 / B core cycles is therefore taken without a drop as
-long as the equalizer takes a burst's 256 words within 11,738 core cycles at
-B = 1 and 5,849 at B = 2, about 45 and 22 core cycles a word. The bound is
-derived from the schedule and was not simulated at that rate.
+The tap buffer holds one burst. Each burst holds it for the inverter's
+writes (1,060 core cycles at B = 1 and 548 at B = 2, run probe-1), then
+until the equalizer has taken its 256 words, and up to 7 core cycles more
+while the tap port and the inverter hand it over. A preamble every
+12,800 / B core cycles is therefore taken without a drop as long as the
+equalizer takes a burst's 256 words, from the first word offered to the
+last taken, within 11,730 core cycles at B = 1 and 5,840 at B = 2, about 45
+and 22 core cycles a word. The bound is derived from the schedule and was
+not simulated at that rate.
 
 The sustained-workload run (test=workload) sends one preamble every
 12,800 / B core cycles. The ``preamble_cycles`` figure that it prints is

@@ -196,3 +196,4 @@ ci-eco2-1,ci,,,,,,0,,,9cfa8f1 (.ci/run in a clean clone with an empty home; 19 s
 signoff-17,signoff,core,12.7,0,7.5,0,0,19065,103088,930888b (make signoff THREADS=8 SIGNOFF_JOBS=8 in a clean clone with empty HOME; compact-3 and eco2-3 rebuilt byte for byte; eco2-checks pass; SIGNOFF PASS 28 passed; lock N/A outside the project folder; 19 figures recorded; 54 min),eco2.rst
 release-4,signoff,core,12.7,0,7.5,0,0,19065,103088,3c2ab7f (signoff run signoff/bpp_eco2.toml --release -j 8 in the project folder; SIGNOFF PASS 30 passed; lock 3 of 3; frozen 6 of 6; goals 8 of 8; record 21 of 21; nothing open; 34 min),eco2.rst
 handoff-6,handoff,,,,,,,,,3c2ab7f (eco2-3 views; LEF model and netlist checks pass against signoff-17's report; 8 of 8 bad views fail their check),handoff.rst
+probe-1,timing,,,,,,,,,3c2ab7f (simulator on a scratch copy of the patched RTL with printing probes; test=status_snapshot taps workload and workload at two lanes; figures of the interface guide and the specification),doc_figures.rst
