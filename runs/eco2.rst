@@ -108,8 +108,8 @@ toggle. The script simulates both netlists on 512 random values, and the
 STATUS fields reach ``reg_rdata`` only when the address is 0x0008, which
 512 random 16-bit addresses are unlikely to hit. A cone that reads a
 register that the patch adds now counts as changed as well, which found the
-seven ``reg_rdata`` inputs. The equivalence check would have failed the
-layout.
+seven ``reg_rdata`` inputs. Without them the edits would have left the old
+STATUS read in the layout.
 
 Run eco2-1 connected every new reset term to the reset register's own
 output net. That net drove one buffer in compact-3 and four more loads
@@ -152,6 +152,11 @@ What changed
    * - Scan chains
      - 0, 2, 4, 6, 8, 10, 12: 1,767 flops, inverted output
      - ``make eco2-scan-flush``, every chain flushed
+
+Sign-off's frozen check passed its 6 items in signoff-17 and release-4:
+ports, pins, pin order, outline and placement show no change against
+compact-3's routed DEF beyond the 37 cells that ``[frozen]`` lists, and
+every listed name matches a removed cell.
 
 The ECO script's own log gives 106 cells added (98 by the edits and 8 by
 the repair on the touched nets), 37 removed and 207 nets rerouted, and the
