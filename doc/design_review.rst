@@ -679,3 +679,55 @@ section only, before any compact layout was placed.
      - The specification takes its figures from the floorplan report and
        the area table of the trials, run by run.
      - runs/compact.rst
+
+Review of functional ECO 2
+==========================
+
+Functional ECO 2 changes the bridge's reset and the STATUS read. It was
+reviewed from the requirements, the patch, the patched RTL and the changed
+sections of the documents after the layout of release 2.1 was signed off,
+by simulation of the AHB slave, the bridge and the resets with a stand-in
+for the core. Each fix is a rule of the documents, and the RTL and layout
+of release 2.1 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO2-R1
+     - A read leaves the acknowledge toggle at 1. ``hresetn`` is held low
+       for 2 hclk cycles, and ``hclk`` stops within one edge of its rise,
+       before ``hreset_n`` is released, so ``bus_up`` stays low at the core.
+       A core reset during the stop clears the toggle, and after the restart
+       each read returns the previous one's data. Release 2.0 fails the same
+       way.
+     - medium
+     - ``hclk`` must run for 3 edges after ``hresetn`` rises (interface
+       guide, Clocks). Stopped 2 or 3 edges after the rise, the same case
+       passes.
+     - the review's simulation only, not the bench
+   * - ECO2-R2
+     - With a slow ``hclk`` and ``core_rst_n`` at its minimum of 4 core
+       cycles, ``reset_block_n`` is low for 34 ns. At 40 ns the hclk side
+       never sees the reset and a write waits for ever; at 20 ns a write
+       made after the reset gets ERROR, and a toggle cleared by both resets
+       can complete a later access early. Faster than about 2.2 ns, 3 core
+       edges exceed one hclk period, which the bus reset's derivation
+       assumes.
+     - medium
+     - The ``hclk`` period must be 2.5 ns or more, and over 5 ns
+       ``core_rst_n`` must stay low for 6 hclk cycles as well (specification,
+       Minimum lengths). Every release needed these limits.
+     - the review's simulation at 20 and 40 ns only; the bench runs
+       ``hclk`` at 4 ns
+   * - ECO2-R3
+     - The integration guide said that every STATUS field reads one core
+       cycle later than in release 2.0, but ``idle`` did not move.
+     - low
+     - Bits [7:1] read one core cycle later and ``idle`` as before.
+     - reading of the patch

@@ -90,15 +90,19 @@ Release 2.1 is release 2.0 with functional ECO 2 on its routed layout. The
 outline, the pins, the port budgets and the timing models' arcs do not
 change. ``make handoff`` builds the views of release 2.1 by default.
 
-* Clocks. Keep ``core_clk`` running while ``hresetn`` is low, as well as
-  while ``core_rst_n`` is low. You may stop ``hclk`` whenever no transfer to
-  the block is in its data phase, also through a core reset, and the
-  accesses after the restart are answered correctly. Release 2.0 could
-  complete the first of them with the response of an access from before
-  the reset.
+* Clocks and resets. Keep ``core_clk`` running while ``hresetn`` is low, as
+  well as while ``core_rst_n`` is low, and ``hclk`` for 3 edges after
+  ``hresetn`` rises. You may then stop ``hclk`` whenever no transfer to the
+  block is in its data phase, also through a core reset, and the accesses
+  after the restart are answered correctly. Release 2.0 could complete the
+  first of them with the response of an access from before the reset. The
+  ``hclk`` period must be 2.5 ns or more, and with a period over 5 ns hold
+  ``core_rst_n`` low for 6 hclk cycles as well as 4 core cycles. These
+  limits held in every release, and are stated from release 2.1 on.
 * STATUS. A read returns every field from one core cycle, the cycle before
   the read samples the register, so it never shows idle beside a filling
-  bank. Each field reads one core cycle later than in release 2.0.
+  bank. Bits [7:1] read one core cycle later than in release 2.0, and idle
+  as before.
 * Test controls. ``test_mode`` and ``scan_en`` are not timed in any mode,
   and the port budget table says so (see `What the views leave out`_).
 * Scan. Chains 0, 2, 4, 6, 8, 10 and 12 hold one more flop, 1,767, and now
@@ -227,11 +231,13 @@ Clocks
 ``core_clk`` (740.7 ps) is the root of the core, half and quarter clocks,
 which the block makes with its own clock gates, and of the forwarded
 ``tap_clk``. ``hclk`` (4.0 ns) clocks the AHB slave and has no required
-relation to ``core_clk``. Keep ``core_clk`` running while ``core_rst_n`` or
-``hresetn`` is low, and ``hclk`` while ``hresetn`` is low, because the
-registers take their reset on clock edges and the core side of the bridge
-must see every bus reset. You may stop ``hclk`` whenever no transfer to the
-block is in its data phase, also through a core reset. The tree inside the
+relation to ``core_clk`` beyond a period of 2.5 ns or more. Keep
+``core_clk`` running while ``core_rst_n`` or ``hresetn`` is low, and ``hclk``
+while ``hresetn`` is low and for 3 edges after it rises, because the
+registers take their reset on clock edges and the bridge must see every
+reset of the other side. You may stop ``hclk`` whenever no transfer to the
+block is in its data phase and 3 edges have passed since ``hresetn`` rose,
+also through a core reset. The tree inside the
 block is finished, so drive each copy's ``core_clk`` pin from a balanced
 leaf of your tree with a slew no slower than a BUFx4_ASAP7_75t_L gives it,
 as the budgets assume.
@@ -395,7 +401,7 @@ time. Both assert asynchronously.
      - Minimum low
      - What it does alone
    * - ``core_rst_n``
-     - 4 core cycles
+     - 4 core cycles, and 6 hclk cycles for an hclk period over 5 ns
      - Resets the core, half and quarter logic. Bursts in flight are lost,
        registers and counters return to reset, the tables keep their
        contents, ``tap_clk`` stops low within two core edges (at most one
@@ -405,7 +411,7 @@ time. Both assert asynchronously.
        under way at the fall, which may still complete within 4 hclk edges.
        The core is out of reset at most 43 core cycles after the rise, with
        CTRL.enable at 0, and accesses are served again from 44 ns after the
-       rise at the latest.
+       rise at the latest with a 4 ns ``hclk``.
    * - ``hresetn``
      - 2 hclk cycles
      - Resets the AHB slave and the hclk side of the bridge. Registers,

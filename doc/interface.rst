@@ -577,7 +577,7 @@ length:
    * - Reset
      - Minimum low
    * - ``core_rst_n``
-     - 4 core cycles
+     - 4 core cycles, and 6 hclk cycles for an hclk period over 5 ns
    * - ``hresetn``
      - 2 hclk cycles
 
@@ -624,7 +624,7 @@ After a core reset, CTRL.enable is 0, so the block takes no burst until you
 set it, and a window that is already high then is not taken. The core side is
 out of reset at most 43 core cycles after ``core_rst_n`` rises, and the AHB
 side sees it within 3 more hclk cycles, so accesses are served again from
-44 ns after the rise at the latest. ``tap_clk`` runs again from the core's
+44 ns after the rise at the latest with a 4 ns ``hclk``. ``tap_clk`` runs again from the core's
 release, and the first tap word of a new burst follows after a full pass.
 
 You must release ``hresetn`` on a rising edge of ``hclk``, as AHB requires,
@@ -643,11 +643,13 @@ Clocks
 ------
 
 ``core_clk`` must run while ``core_rst_n`` or ``hresetn`` is low, and
-``hclk`` while ``hresetn`` is low, because the registers take their reset on
-clock edges and the core side of the bridge must see every bus reset.
+``hclk`` while ``hresetn`` is low and for 3 edges after it rises, because the
+registers take their reset on clock edges and the bridge must see every
+reset of the other side. The ``hclk`` period must be 2.5 ns or more, and
+over 5 ns ``core_rst_n`` takes a longer minimum (see Reset at the ports).
 ``hclk`` has no other required relation to ``core_clk``. You may stop
-``hclk`` whenever no transfer to the block is in its data phase, also through
-a core reset. ``tap_clk`` is a generated clock on the output port, and the
+``hclk`` whenever no transfer to the block is in its data phase and 3 edges
+have passed since ``hresetn`` rose, also through a core reset. ``tap_clk`` is a generated clock on the output port, and the
 tap port's budgets are measured against it at the pin, so the chip's
 constraints for the equalizer should time its tap registers from the same
 clock.

@@ -962,7 +962,10 @@ toggle is cleared only at a core edge at which ``reset_block_n`` and
 ``bus_up`` are both low, when the hclk side is in reset as well. The request
 toggle is still cleared by ``hreset_n`` alone, which is safe because
 ``core_clk`` must run while ``hresetn`` is low (interface guide, Clocks), so
-the core side always sees ``bus_up`` fall first. At power-up both resets are
+the core side always sees ``bus_up`` fall first. ``hclk`` must also run for
+the 2 edges after ``hresetn`` rises, on which ``hreset_n`` is released.
+Stopped earlier, it leaves ``bus_up`` low at the core, where a core reset
+would then clear the toggle unseen (design review, ECO2-R1). At power-up both resets are
 low together, which gives the acknowledge toggle its first value. Any start
 value works in the block, since the hclk side follows the toggle while no
 request is out, but a four-state simulation shows it unknown until both
@@ -1000,10 +1003,12 @@ Minimum lengths
      - Minimum low
      - Set by
    * - ``core_rst_n``
-     - 4 core cycles
+     - 4 core cycles, and 6 hclk cycles for an hclk period over 5 ns
      - A margin over the asynchronous clears of the reset synchronizer and the
        quarter-edge counter. ``reset_block_n`` then stays low for the pulse and
-       42 core cycles (31 ns) after it, of which the bridge needs about 28.
+       42 core cycles (31 ns) after it. The bridge needs it low for 6 hclk
+       periods, which those 42 cycles cover up to an hclk period of 5 ns
+       (design review, ECO2-R2).
    * - ``hresetn``
      - 2 hclk cycles
      - A bus reset can leave one acknowledge in flight, which reaches the hclk
@@ -1013,8 +1018,9 @@ Minimum lengths
        when its synchronizers resolve at random.
 
 The figures are derived as follows. Times use 740.7 ps per core cycle and
-4.0 ns per hclk cycle. A synchronizer of depth d takes up to d + 1 edges of
-its clock, counting the edge that may miss the change.
+4.0 ns per hclk cycle, and the rows hold for any hclk period from 2.5 ns up.
+A synchronizer of depth d takes up to d + 1 edges of its clock, counting the
+edge that may miss the change.
 
 .. list-table::
    :header-rows: 1
@@ -1023,6 +1029,15 @@ its clock, counting the edge that may miss the change.
    * - What the reset must cover
      - Needs
      - Gets
+   * - Core reset, any hclk period: the hclk side sees ``core_up`` fall
+       within 3 hclk edges and keeps it low for 2 edges after
+       ``reset_block_n`` rises. A request toggled before the fall reaches
+       the core within 5 core edges, while it is still in reset, and a
+       toggle cleared at the reset's start settles within 6 hclk edges,
+       before ``core_up`` rises again
+     - ``reset_block_n`` low for about 4 hclk periods and 5 core cycles,
+       taken as 6 hclk periods (24 ns)
+     - 46 core cycles (34 ns), and 6 hclk periods by the minimum above
    * - Half pipeline (inverter, 18 half cycles)
      - 18 half edges
      - 20 half edges
@@ -1052,7 +1067,9 @@ its clock, counting the edge that may miss the change.
      - the sixth edge at the earliest
 
 ``hreset_n`` stays low for at least one hclk period after ``hresetn`` rises, so
-2 hclk cycles at the port keep it low for at least 12 ns.
+2 hclk cycles at the port keep it low for at least 12 ns. The rows that count
+3 core edges within one hclk period need an hclk period of at least 2.3 ns,
+and 2.5 ns is taken as the limit.
 
 Test
 ====
