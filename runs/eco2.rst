@@ -243,5 +243,12 @@ Not checked
   not ``hclk`` edges, so a future case that stops ``hclk`` under an access
   would flag a legal answer. The two new cases post every access after the
   reset.
+* The review of the ECO (design review, ECO2-R1 to R3) found two rules
+  that the bridge needs in every release, ``hclk`` running for 3 edges
+  after ``hresetn`` rises, and an ``hclk`` period of 2.5 ns or more with a
+  longer core reset over 5 ns, and one wrong sentence of the integration
+  guide. The documents now give them. The faults were shown in the
+  review's own simulations; the bench runs ``hclk`` at 4 ns and has no case
+  for them.
 * Sign-off's DRC judged the windows of its own draw on the ECO's GDS
   (release-4); the seeded draws of release 2.0 were not repeated.
