@@ -228,6 +228,10 @@ ECO's goals (8 of 8) and the 21 recorded figures compared, and
 ``signoff/pending`` empty. Its console lines are in
 ``runs/signoff_report_eco2.txt``.
 
+CI passed in a clean clone with an empty home twice: at 9cfa8f1 in 724 s
+beside signoff-17 (ci-eco2-1), and at 22d7ad5, whose later commits change
+documents and records only, in 680 s (ci-eco2-2).
+
 Not checked
 -----------
 

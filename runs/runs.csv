@@ -197,3 +197,4 @@ signoff-17,signoff,core,12.7,0,7.5,0,0,19065,103088,930888b (make signoff THREAD
 release-4,signoff,core,12.7,0,7.5,0,0,19065,103088,3c2ab7f (signoff run signoff/bpp_eco2.toml --release -j 8 in the project folder; SIGNOFF PASS 30 passed; lock 3 of 3; frozen 6 of 6; goals 8 of 8; record 21 of 21; nothing open; 34 min),eco2.rst
 handoff-6,handoff,,,,,,,,,3c2ab7f (eco2-3 views; LEF model and netlist checks pass against signoff-17's report; 8 of 8 bad views fail their check),handoff.rst
 probe-1,timing,,,,,,,,,3c2ab7f (simulator on a scratch copy of the patched RTL with printing probes; test=status_snapshot taps workload and workload at two lanes; figures of the interface guide and the specification),doc_figures.rst
+ci-eco2-2,ci,,,,,,0,,,22d7ad5 (.ci/run in a clean clone with an empty home at the landing commit; 19 stages passed; 680 s with nothing beside it),eco2.rst
