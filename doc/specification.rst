@@ -963,8 +963,9 @@ toggle is cleared only at a core edge at which ``reset_block_n`` and
 toggle is still cleared by ``hreset_n`` alone, which is safe because
 ``core_clk`` must run while ``hresetn`` is low (interface guide, Clocks), so
 the core side always sees ``bus_up`` fall first. ``hclk`` must also run for
-the 2 edges after ``hresetn`` rises, on which ``hreset_n`` is released.
-Stopped earlier, it leaves ``bus_up`` low at the core, where a core reset
+3 edges after ``hresetn`` rises, as the interface guide's Clocks section says
+(``hreset_n`` is released on the second). Stopped earlier, it leaves
+``bus_up`` low at the core, where a core reset
 would then clear the toggle unseen (design review, ECO2-R1). At power-up both resets are
 low together, which gives the acknowledge toggle its first value. Any start
 value works in the block, since the hclk side follows the toggle while no
